@@ -10,6 +10,8 @@
 LEVEL ?= hist_part
 THREADS ?= 4
 export PDK_ROOT ?= /opt/pdk
+# Python with the klayout module, for layouts that tests write
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 LEVELS := hist_part hist_top
 SIGNOFF := signoff
@@ -25,7 +27,7 @@ endef
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan place cts route finish views handoff early bench model check-floorplan equivalence chain-map scan-shift \
-	scan-shift-case four-state four-state-case run-record-case flat-timing flat-timing-case global_route picture spine-crossings signoff ci ci-steps clean
+	scan-shift-case four-state four-state-case run-record-case flat-timing flat-timing-case global_route picture spine-crossings strict-antenna strict-antenna-case signoff ci ci-steps clean
 
 # Design files, from each level's design description
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$2))' $1)
@@ -290,6 +292,22 @@ scan-shift-case: $(CHAIN_MAP_DIR)/hist_part.lengths
 # A step's failed check passes only where the level's item stands open.
 RECORD_CASE := tests/cases/run_record
 
+# Stricter antenna check of the top's layout
+# The kit's deck counts a diode that only a higher metal joins, which hides
+# nets across a partition's edge. This one takes each metal as it is etched.
+strict-antenna: build/hist_top/final.odb scripts/strict_antenna.py
+	python3 scripts/strict_antenna.py --gds build/hist_top/final.gds --top hist_top \
+		--out build/strict_antenna --threads $(THREADS)
+
+strict-antenna-case: scripts/strict_antenna.py tests/cases/strict_antenna/make_cases.py
+	@mkdir -p build/strict_antenna_case
+	$(PYTHON_EXE) tests/cases/strict_antenna/make_cases.py build/strict_antenna_case
+	python3 scripts/strict_antenna.py --gds build/strict_antenna_case/good.gds --top antenna_case \
+		--out build/strict_antenna_case/good
+	! python3 scripts/strict_antenna.py --gds build/strict_antenna_case/bad.gds --top antenna_case \
+		--out build/strict_antenna_case/bad
+	@echo "diode joined only above Metal1: caught"
+
 run-record-case:
 	python3 tools/run_record.py $(RECORD_CASE)/route_violations.json routed route_violations \
 		--level hist_top --pending $(RECORD_CASE)/routing_listed.pending
@@ -315,6 +333,7 @@ signoff:
 	$(MAKE) four-state four-state-case
 	$(MAKE) FOUR_STATE=netlist four-state
 	$(MAKE) flat-timing
+	$(MAKE) strict-antenna
 	$(MAKE) handoff
 
 # Testbench on the RTL
@@ -416,7 +435,7 @@ flat-timing-case: build/flat_timing/hist_part_estimate.spef build/flat_timing/hi
 # The two levels run side by side where they don't depend on each other.
 CI_STEPS := $(foreach level,$(LEVELS),bench-$(level) synth-$(level) floorplan-$(level) place-$(level) \
 	finish-$(level) early-$(level) check-floorplan-$(level) equivalence-$(level) scan-shift-$(level)) \
-	views-hist_part scan-shift-case four-state four-state-case run-record-case
+	views-hist_part scan-shift-case four-state four-state-case run-record-case strict-antenna-case
 
 define ci_step
 @mkdir -p build/ci
@@ -471,6 +490,9 @@ ci-four-state:
 
 ci-run-record-case:
 	$(call ci_step,run-record-case,$(MAKE) --no-print-directory run-record-case)
+
+ci-strict-antenna-case:
+	$(call ci_step,strict-antenna-case,$(MAKE) --no-print-directory strict-antenna-case)
 
 ci-four-state-case:
 	$(call ci_step,four-state-case,$(MAKE) --no-print-directory four-state-case)
