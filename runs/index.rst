@@ -139,3 +139,13 @@ the standard-cell area with scan flops, SRAMs excluded.
      - 
      - 0 at both levels
      - 
+   * - `top sign-off <top_signoff.rst>`_
+     - 9348b5e, c21b060
+     - both
+     - whole sign-off, recorded; SIGNOFF PASS at both levels
+     - +1.019 (top); +0.425 (partition); +0.360 flat
+     - 0
+     - +0.054 (top); +0.074 (partition); +0.003 flat
+     - 
+     - 0 at both levels
+     - 352,315 (top's own)
