@@ -67,6 +67,52 @@ Views
 ``make`` builds the partition's LEF abstract and its Liberty views at the
 slow, typical and fast corners from its own layout, each in a session of its
 own and without a driving cell on the clock, so that the top's timing does not
-count the clock port's driver twice. The top's own hand-off views (GDS, LEF,
-Liberty, netlist, SPEF and SDC) come with its routed layout, which is not
-built yet.
+count the clock port's driver twice. ``make handoff`` writes the same set for
+the top into ``build/handoff/hist_top``, with the layout, netlists and
+parasitics of both levels and a SHA256SUMS file:
+
+=================================  ============================================
+file                               content
+=================================  ============================================
+``hist_top.gds``                   layout, partitions and SRAMs merged in
+``hist_top.lef``                   abstract, with antenna figures on every pin
+``hist_top_{slow,typ,fast}.lib``   timing views
+``hist_top_{MODE}.sdc``            constraints of each mode
+``hist_top.v``, ``hist_part.v``    final netlists, fill cells left out
+``*_{slow,fast}.spef``             extracted parasitics of each level
+=================================  ============================================
+
+The kit's extraction rules are nominal only, so the slow and fast SPEF files
+hold the same values and the corners differ by the cell libraries.
+
+Layout
+------
+
+The block is 3,442.08 x 2,237.76 um and uses every routing layer up to
+TopMetal2, so the chip routes no wire across it. Each supply has five pins on
+TopMetal2, three on the north edge and two on the south edge, and the chip's
+core ring must reach all ten. Static drop inside the block was 0.72% at most
+with these taps alone (``runs/top_signoff.rst``).
+
+The layout holds filler cells but no metal or Activ fill, so the chip's fill
+must also cover the block. The kit's density deck on the block's GDS, as
+built, gives:
+
+=============  ==========  ===========
+layer          density     kit's range
+=============  ==========  ===========
+Activ          34.4%       35 to 55%
+GatPoly        18.6%       at least 15%
+Metal1         30.2%       35 to 60%
+Metal2         20.1%       35 to 60%
+Metal3         24.4%       35 to 60%
+Metal4         23.9%       35 to 60%
+Metal5         13.8%       35 to 60%
+TopMetal1      10.8%       25 to 70%
+TopMetal2      9.7%        25 to 70%
+=============  ==========  ===========
+
+Every input of the block has a diode beside its pin, so the chip may bring
+any length of wire to it. Inside, the top's side of every partition pin has
+one too. The lower metals were also checked with a diode counted only once
+it is joined (``make strict-antenna``), and passed.
