@@ -64,7 +64,8 @@
       "+test=long_period",
       "+test=range_edges",
       "+test=resets",
-      "+test=bist_refuse"
+      "+test=bist_refuse",
+      "+test=saturation"
     ]
   },
   "spec": "doc/spec.rst",

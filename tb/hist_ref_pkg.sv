@@ -105,6 +105,11 @@ package hist_ref_pkg;
       photons = 0;
     endfunction
 
+    // A count written straight into a bank, as the SRAM models allow
+    function void preload(int emitter, int bin, int unsigned count);
+      counts[emitter][bin] = count;
+    endfunction
+
     function void set_match(logic [31:0] value);
       tol_fine = int'(value[3:0]);
       tol_coarse = int'(value[7:4]);

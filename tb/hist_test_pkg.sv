@@ -1,5 +1,5 @@
 `timescale 1ns / 1ps
-// The twelve runs of the histogrammer testbench
+// The thirteen runs of the histogrammer testbench
 package hist_test_pkg;
 
   import hist_ref_pkg::*;
@@ -12,6 +12,22 @@ package hist_test_pkg;
     int error1;
     int error2;
   } pair_case_t;
+
+  // A preloaded word, and the shot whose photons hit it
+  typedef struct {
+    int partition;
+    int bank;
+    int bin;
+    int shot;
+    logic [31:0] preload;
+  } saturation_word_t;
+
+  // A hit on a word from a receiver, in cycles after the first hits of the shot
+  typedef struct {
+    int word;
+    int receiver;
+    int offset;
+  } saturation_hit_t;
 
   class hist_tests extends hist_env;
 
@@ -1702,6 +1718,189 @@ package hist_test_pkg;
       run_and_launch_together(260.0);
     endtask
 
+    // Counts at the saturation limit. Words of bank 1 of partition 1 and bank 3 of partition 2
+    // are preloaded just below 65,535 through the SRAM models. Emitters 10, 11, 22 and 23 have
+    // code 0x44 and the rest 0x00, so photons 192 LSB apart from receivers 8 to 10 go to
+    // emitter 10 and from 11 to 13 to emitter 11, and likewise from 20 to 25 to emitters 22 and
+    // 23, with receivers 24 and 25 over the crossing lanes.
+    function void saturation_plan(ref saturation_word_t words [$], ref saturation_hit_t hits [$]);
+      words = '{
+        '{1, 1, 100, 0, 32'hFFFE_FFFD},
+        '{2, 3, 1, 0, 32'hFFFE_FFFD},
+        '{1, 1, 260, 1, 32'hFFFD_FFFE},
+        '{2, 3, 400, 1, 32'hFFFE_FFFF},
+        '{1, 1, 511, 2, 32'hFFFB_FFFF}
+      };
+      hits = '{
+        // six in one cycle, then three pairs back to back
+        '{0, 8, 0}, '{0, 9, 0}, '{0, 10, 0}, '{0, 11, 0}, '{0, 12, 0}, '{0, 13, 0},
+        '{0, 8, 2}, '{0, 11, 2}, '{0, 9, 3}, '{0, 12, 3}, '{0, 10, 4}, '{0, 13, 4},
+
+        // six in one cycle, then one a cycle, with crossing hits
+        '{1, 20, 0}, '{1, 21, 0}, '{1, 22, 0}, '{1, 23, 0}, '{1, 24, 0}, '{1, 25, 0},
+        '{1, 24, 2}, '{1, 25, 3}, '{1, 24, 4}, '{1, 23, 5}, '{1, 20, 6}, '{1, 21, 7},
+
+        // one hit a cycle, crossing the limit while the word is in flight
+        '{2, 8, 0}, '{2, 11, 1}, '{2, 9, 2}, '{2, 12, 3}, '{2, 10, 4}, '{2, 13, 4},
+        '{2, 11, 5}, '{2, 8, 7}, '{2, 12, 9},
+
+        // a half already at 65,535, and crossing hits on the other
+        '{3, 20, 0}, '{3, 24, 0}, '{3, 22, 1}, '{3, 25, 1}, '{3, 24, 2}, '{3, 21, 3}, '{3, 23, 3},
+
+        // 65,535 reached exactly, and a full half hit twice
+        '{4, 10, 0}, '{4, 11, 0}, '{4, 9, 1}, '{4, 12, 1}, '{4, 13, 2}, '{4, 11, 2}
+      };
+    endfunction
+
+    // Writes one word into a bank and gives the model its two counts
+    function void preload_word(int partition, int bank, int bin, logic [31:0] data);
+      sram_preload_pkg::preload($sformatf("u_part%0d", partition), $sformatf("g_bank[%0d]", bank), bin, data);
+      model.preload(8 * partition + 2 * bank, bin, data[15:0]);
+      model.preload(8 * partition + 2 * bank + 1, bin, data[31:16]);
+    endfunction
+
+    // Emitter of the half that a receiver hits in its word's bank
+    static function int saturation_emitter(saturation_word_t word, int receiver);
+      int first;
+      first = 8 * word.partition + 2 * word.bank - 2;
+      return 8 * word.partition + 2 * word.bank + (receiver - first) / 3;
+    endfunction
+
+    // V and V + 192 set up the pair, and every photon at V + 384 after them completes it. V
+    // stays in the five-deep history for four such photons.
+    function void plan_saturation_train(longint start, int receiver, int bin, int offsets [$]);
+      int value;
+      value = 32 * (shot_t0 + 12) + model.range_offset + 8 * bin + 3;
+      if (offsets.size() > 4) begin
+        fail($sformatf("bench plan: %0d hits on receiver %0d, at most 4 fit", offsets.size(), receiver));
+      end
+      add_photon_must(start + offsets[0] - 4, receiver, value - 384);
+      add_photon_must(start + offsets[0] - 2, receiver, value - 192);
+      foreach (offsets[i]) begin
+        add_photon_must(start + offsets[i], receiver, value);
+      end
+    endfunction
+
+    task test_saturation();
+      saturation_word_t words [$];
+      saturation_hit_t hits [$];
+      int expected_hits [NUM_CHAN];
+      int unsigned expected_count;
+      int halves [2];
+      int offsets [$];
+      int emitter;
+      int first_request;
+      longint t;
+      logic [7:0] codes [NUM_CHAN];
+
+      saturation_plan(words, hits);
+      foreach (expected_hits[e]) begin
+        expected_hits[e] = 0;
+      end
+      foreach (hits[i]) begin
+        expected_hits[saturation_emitter(words[hits[i].word], hits[i].receiver)]++;
+      end
+
+      // Preload the words, their neighbours in the bank and the other bank of their beat
+      wait_cycles(1);
+      first_request = sram_preload_pkg::requests.size();
+      foreach (words[w]) begin
+        preload_word(words[w].partition, words[w].bank, words[w].bin, words[w].preload);
+        if (words[w].bin > 0) begin
+          preload_word(words[w].partition, words[w].bank, words[w].bin - 1, 32'hFFFF_FFFE);
+        end
+        if (words[w].bin < NUM_BIN - 1) begin
+          preload_word(words[w].partition, words[w].bank, words[w].bin + 1, 32'hFFFD_FFFF);
+        end
+        preload_word(words[w].partition, words[w].bank ^ 1, words[w].bin, 32'hFFFF_FFFF);
+      end
+      wait_cycles(1);
+      for (int i = first_request; i < sram_preload_pkg::requests.size(); i++) begin
+        if (sram_preload_pkg::takers[i] != 1) begin
+          fail($sformatf("preload of %s %s word %0d taken by %0d macros", sram_preload_pkg::requests[i].partition,
+                         sram_preload_pkg::requests[i].bank, sram_preload_pkg::requests[i].address, sram_preload_pkg::takers[i]));
+        end
+      end
+      if (error_count > 0) begin
+        finish_test();
+      end
+
+      for (int e = 0; e < NUM_CHAN; e++) begin
+        codes[e] = 8'h00;
+      end
+      foreach (words[w]) begin
+        codes[8 * words[w].partition + 2 * words[w].bank] = 8'h44;
+        codes[8 * words[w].partition + 2 * words[w].bank + 1] = 8'h44;
+      end
+      for (int entry = 0; entry < 3; entry++) begin
+        write_code_entry(entry, codes);
+      end
+
+      start_step(3, PERIOD_FLOOR);
+      for (int shot = 0; shot < 3; shot++) begin
+        wait_shot(shot, t);
+        foreach (words[w]) begin
+          if (words[w].shot != shot) begin
+            continue;
+          end
+          for (int receiver = 0; receiver < NUM_CHAN; receiver++) begin
+            offsets.delete();
+            foreach (hits[i]) begin
+              if (hits[i].word == w && hits[i].receiver == receiver) begin
+                offsets.push_back(hits[i].offset);
+              end
+            end
+            if (offsets.size() > 0) begin
+              plan_saturation_train(t + 20, receiver, words[w].bin, offsets);
+            end
+          end
+        end
+        if (shot == 0) begin
+          stop_after_step();
+        end
+      end
+      wait_cycles(WINDOW_CYCLES);
+
+      // The model must have taken every hit and saturated, not wrapped
+      for (int e = 0; e < NUM_CHAN; e++) begin
+        if (model.attributed[e] != expected_hits[e]) begin
+          fail($sformatf("bench plan: emitter %0d took %0d hits, %0d planned", e, model.attributed[e], expected_hits[e]));
+        end
+      end
+      foreach (words[w]) begin
+        halves = '{0, 0};
+        foreach (hits[i]) begin
+          if (hits[i].word == w) begin
+            halves[saturation_emitter(words[w], hits[i].receiver) % 2]++;
+          end
+        end
+        for (int half = 0; half < 2; half++) begin
+          emitter = 8 * words[w].partition + 2 * words[w].bank + half;
+          expected_count = int'(words[w].preload[16 * half +: 16]) + halves[half];
+          if (expected_count > COUNT_MAX) begin
+            expected_count = COUNT_MAX;
+          end
+          if (model.counts[emitter][words[w].bin] != expected_count) begin
+            fail($sformatf("bench plan: emitter %0d bin %0d holds %0d in the model, expected %0d", emitter,
+                           words[w].bin, model.counts[emitter][words[w].bin], expected_count));
+          end
+        end
+      end
+      $display("saturation: %0d photons, %0d attributed", model.photons, model.total());
+      expect_readout("saturation readout");
+      expect_no_drops();
+
+      // Every bin read, preloaded neighbours included, is zero for the next step
+      landed_updates = 0;
+      start_step(1, PERIOD_FLOOR);
+      wait_shot(0, t);
+      stop_after_step();
+      expect_readout("readout after saturation");
+      if (landed_updates != 0) begin
+        fail($sformatf("readout after the saturated step held %0d counts", landed_updates));
+      end
+    endtask
+
     task run();
       $display("test %s, core period %0.4f ns", test_name, core_period);
       reset_all();
@@ -1719,6 +1918,7 @@ package hist_test_pkg;
         "range_edges": test_range_edges();
         "resets": test_resets();
         "bist_refuse": test_bist_refuse();
+        "saturation": test_saturation();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_test();

@@ -1,5 +1,31 @@
 `timescale 1ns / 1ps
 // Behavioural model of the 512x32 two-port SRAM with BIST pins, written from its datasheet
+
+// Preloaded words
+// A testbench writes words straight into chosen macros through this package, while the
+// design leaves them idle. A request names its macro by two parts of the instance path,
+// as the planted faults do, so that it finds the macro in the RTL and in the netlists.
+package sram_preload_pkg;
+
+  typedef struct {
+    string partition;
+    string bank;
+    int address;
+    logic [31:0] data;
+  } preload_t;
+
+  preload_t requests [$];
+  int unsigned takers [$];
+  int unsigned request_count = 0;
+
+  function automatic void preload(string partition, string bank, int address, logic [31:0] data);
+    requests.push_back('{partition, bank, address, data});
+    takers.push_back(0);
+    request_count++;
+  endfunction
+
+endpackage
+
 // The DLY pins set internal timings and do nothing in a model.
 /* verilator lint_off UNUSEDSIGNAL */
 module RM_IHPSG13_2P_512x32_c2_bm_bist (
@@ -102,6 +128,25 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
         fault_address = 9'h1A5;
         fault_bit = 21;
       end
+    end
+  end
+
+  // Preload requests that name this macro
+  string own_path;
+  int next_request = 0;
+
+  initial begin
+    own_path = $sformatf("%m");
+  end
+
+  always @(sram_preload_pkg::request_count) begin
+    while (next_request < sram_preload_pkg::requests.size()) begin
+      if (path_has(own_path, sram_preload_pkg::requests[next_request].partition)
+          && path_has(own_path, sram_preload_pkg::requests[next_request].bank)) begin
+        memory[sram_preload_pkg::requests[next_request].address] <= sram_preload_pkg::requests[next_request].data;
+        sram_preload_pkg::takers[next_request]++;
+      end
+      next_request++;
     end
   end
 
