@@ -64,8 +64,7 @@
       "+test=long_period",
       "+test=range_edges",
       "+test=resets",
-      "+test=bist_refuse",
-      "+test=saturation"
+      "+test=bist_refuse"
     ]
   },
   "spec": "doc/spec.rst",

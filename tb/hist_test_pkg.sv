@@ -1915,10 +1915,16 @@ package hist_test_pkg;
         "tap": test_tap();
         "bursts": test_bursts();
         "long_period": test_long_period();
-        "range_edges": test_range_edges();
+        "range_edges": begin
+          test_range_edges();
+
+          // Count edges, after a reset of every domain
+          reset_all();
+          wait_ready();
+          test_saturation();
+        end
         "resets": test_resets();
         "bist_refuse": test_bist_refuse();
-        "saturation": test_saturation();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_test();
