@@ -149,3 +149,13 @@ the standard-cell area with scan flops, SRAMs excluded.
      - 
      - 0 at both levels
      - 352,315 (top's own)
+   * - `top sign-off <top_signoff.rst>`_
+     - 7197ac4
+     - both
+     - whole sign-off with the saturation test; SIGNOFF PASS at both levels
+     - +1.019 (top); +0.425 (partition); +0.360 flat
+     - 0
+     - +0.054 (top); +0.074 (partition); +0.003 flat
+     - 
+     - 0 at both levels
+     - 352,315 (top's own)

@@ -48,4 +48,16 @@ allows (four cycles), and a test at that minimum shows nothing. One changes
 whose data nothing uses. One rewrites the range offset with the value it
 already holds, because the top changes ``reg_wdata`` only with
 ``reg_addr``. The twelve runs take 5.7 s together on the RTL. Count
-saturation at 65,535 is still untested, since it needs too many cycles.
+saturation at 65,535 was untested then, since it needs too many cycles by
+photons alone.
+
+Count saturation
+----------------
+
+The ``range_edges`` run now ends with words preloaded just below 65,535
+through the SRAM models and hit until they saturate (``tb/README.rst``). A
+copy of the reference model that wraps instead fails it (12 errors, the first
+"emitter 10 bin 100 holds 3 in the model, expected 65535"). In the whole
+sign-off run on 7197ac4 the top's coverage reached 98.5% of lines and 96.4%
+of branches, and its mutant check caught 30 of 30 and 18 of 20 in control,
+with the same two survivors as before.
