@@ -98,7 +98,8 @@ net across a partition's edge could pass it while its lower metals are
 etched unprotected. ``make strict-antenna`` runs a copy of the deck, made at
 run time, that takes each metal as it stands when etched. On the top's GDS
 of 9348b5e it found no marker in 31 rules (40 minutes on one thread), and
-its bad input (``make strict-antenna-case``) is caught.
+again on that of 7197ac4 within ``make signoff``. Its bad input (``make
+strict-antenna-case``) is caught.
 
 Not checked
 -----------
