@@ -93,3 +93,8 @@ max = 4096
 [[goal]]
 figure = "bench_bist_cycles"
 max = 14999
+
+# outline, SRAMs included, from the RTL freeze on
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
