@@ -331,8 +331,8 @@ def main():
                      "die %.2f x %.2f um, settings %s x %s" % (width, height, settings["die_width"],
                                                               settings["die_height"]))
     else:
-        report.check("outline", abs(width / height - 1.6) <= 0.02 and width * height <= 7.0e6,
-                     "die %.2f x %.2f um, %.3f mm2, aspect %.3f (1.6:1 within 7 mm2)"
+        report.check("outline", abs(width / height / 1.6 - 1.0) <= 0.01 and width * height <= 7.0e6,
+                     "die %.2f x %.2f um, %.3f mm2, aspect %.3f (1.6:1 within 1%%, at most 7 mm2)"
                      % (width, height, width * height * 1e-6, width / height))
 
     # utilization
