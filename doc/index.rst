@@ -6,4 +6,5 @@ Maracaibo-HIST documents
 * `Design review <design_review.rst>`_, the faults found in the architecture
   and what covers them
 * `Integration notes <integration.rst>`_, for the team that places the block
-* `Scan chain map <chain_map.rst>`_, generated from the placed layouts
+* `TAP registers <tap.rst>`_, the instructions, data registers and BIST results
+* `Scan chain map <chain_map.rst>`_, generated from the final layouts

@@ -242,10 +242,9 @@ has no reset, and its contents are unknown after power-up.
 The drop counters saturate at 65,535. Any write clears one, whatever the
 data. A drop in the same cycle as the clearing write may or may not count.
 
-BIST_RESULTm covers bank b of partition p at m = 4p + b and code-table macro
-k at m = 16 + k. The code-table macros have 256 words, so bit 8 of their
-address is 0. The results are cleared at a launch and valid once BIST_DONE is
-1.
+Macro m is numbered as in the TAP register description (section Macros),
+which also gives each macro's first failing address. The results are cleared
+at a launch and valid once BIST_DONE is 1.
 
 CTRL writes
 ~~~~~~~~~~~
@@ -278,37 +277,9 @@ TAP
 
 The TAP follows 1149.1. ``tap_tms`` and ``tap_tdi`` are sampled at the rising
 edge of ``tap_tck``, and ``tap_tdo`` changes on the falling edge. It is low
-outside Shift-IR and Shift-DR. The instruction register has 4 bits and
-captures 4'b0001. After a TAP reset the instruction is IDCODE.
-
-============  =====  ========  ==========================================================
-instruction   code   DR bits   data register
-============  =====  ========  ==========================================================
-IDCODE        0001   32        32'h1484_9001
-MBIST_CTRL    1000   1         captures 0, Update-DR with 1 launches BIST
-MBIST_STATUS  1001   204       captured at Capture-DR, see below
-BYPASS        1111   1         captures 0, also selected by every other code
-============  =====  ========  ==========================================================
-
-Every data register shifts LSB first. MBIST_STATUS holds:
-
-==============  ================================================
-bits            content
-==============  ================================================
-0               done
-1               busy
-2               refused, the last launch attempt from the TAP
-                or APB was refused
-3               fail in any macro
-23:4            fail of macro 19 to 0 (macro m at bit 4 + m)
-24+9m+8:24+9m   first failing address of macro m
-==============  ================================================
-
-The launch crosses to the core, and the status crosses back. After a change
-in the core (a launch attempt, the end of a run or a core reset), Capture-DR
-loads the new status at most 8 tck cycles later. Until then it loads either
-the previous status or busy alone (4'b0010 in bits 3:0, every other bit 0).
-A TAP reset neither launches nor aborts a BIST run.
+outside Shift-IR and Shift-DR. The instructions, the data registers and the
+layout of the BIST status are given in the `TAP register description
+<tap.rst>`_. A TAP reset neither launches nor aborts a BIST run.
 
 
 Memory BIST
