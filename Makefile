@@ -200,6 +200,7 @@ TOP_VIEWS_DIR := build/hist_top/views
 TOP_VIEW_FILES := $(TOP_VIEWS_DIR)/hist_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS_DIR)/hist_top_$(corner).lib) \
 	$(foreach mode,$(MODES_hist_top),$(TOP_VIEWS_DIR)/hist_top_$(mode).sdc)
 HANDOFF_DIR := build/handoff/hist_top
+CHAIN_MAP_DIR := build/chain_map
 
 build/hist_top/views.stamp: build/hist_top/route.odb FORCE
 	$(call stamp,$< flow/views.tcl $(FLOW_SHARED_hist_top) constraints/hist_top_views.sdc $(SDC_ALL_hist_top),$(VIEW_CORNERS))
@@ -210,14 +211,39 @@ $(TOP_VIEW_FILES) &: build/hist_top/views.stamp
 	$(call layout_step,hist_top,views,views_sdc,VIEW=sdc)
 	$(foreach corner,$(VIEW_CORNERS),$(call layout_step,hist_top,views,views_$(corner),VIEW=$(corner) SDC_FUNC=constraints/hist_top_views.sdc)$(newline))
 
-handoff: build/hist_top/final.odb build/hist_part/final.odb $(TOP_VIEW_FILES)
+# The set also carries the partition's layout and abstract, which the top's GDS
+# and LVS refer to, and the scan chain map with its cell order, written from the
+# final layouts. The check must pass before the set counts as written.
+HANDOFF_ORDER := hist_top_scan_order.tsv
+
+handoff: build/hist_top/final.odb build/hist_part/final.odb $(PART_LEF) $(TOP_VIEW_FILES) $(CHAIN_MAP_DIR)/chain_map.rst \
+		$(CHAIN_MAP_DIR)/$(HANDOFF_ORDER) scripts/check_handoff.py
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp build/hist_top/final.gds $(HANDOFF_DIR)/hist_top.gds
-	cp $(TOP_VIEW_FILES) $(HANDOFF_DIR)/
+	$(foreach level,$(LEVELS),cp build/$(level)/final.gds $(HANDOFF_DIR)/$(level).gds$(newline))
+	cp $(PART_LEF) $(TOP_VIEW_FILES) $(HANDOFF_DIR)/
 	$(foreach level,$(LEVELS),cp build/$(level)/final.v $(HANDOFF_DIR)/$(level).v$(newline))
 	$(foreach level,$(LEVELS),$(foreach corner,slow fast,cp build/$(level)/final_$(corner).spef $(HANDOFF_DIR)/$(level)_$(corner).spef$(newline)))
+	cp $(CHAIN_MAP_DIR)/chain_map.rst $(CHAIN_MAP_DIR)/$(HANDOFF_ORDER) $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
+	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_DIR) --doc-chain-map doc/chain_map.rst
 	@echo "hand-off set in $(HANDOFF_DIR)"
+
+# The check must fail on a small set with one file missing, and on one with a
+# pin renamed in the top's abstract.
+HANDOFF_CASE := tests/cases/handoff
+
+handoff-case: scripts/check_handoff.py $(HANDOFF_CASE)/make_set.py
+	@rm -rf build/handoff_case && mkdir -p build/handoff_case
+	$(PYTHON_EXE) $(HANDOFF_CASE)/make_set.py build/handoff_case/good
+	$(PYTHON_EXE) scripts/check_handoff.py build/handoff_case/good > build/handoff_case/good.log 2>&1 \
+		|| { cat build/handoff_case/good.log; exit 1; }
+	@for case in missing_file renamed_pin; do \
+		$(PYTHON_EXE) $(HANDOFF_CASE)/make_set.py build/handoff_case/$$case $$(cat $(HANDOFF_CASE)/$$case.args) || exit 1; \
+		if $(PYTHON_EXE) scripts/check_handoff.py build/handoff_case/$$case > build/handoff_case/$$case.log 2>&1; then \
+			echo "$$case: passed"; exit 1; fi; \
+		while read -r line; do grep -qF "$$line" build/handoff_case/$$case.log \
+			|| { echo "$$case: '$$line' not reported"; exit 1; }; done < $(HANDOFF_CASE)/$$case.expected; \
+		echo "$$case: caught"; done
 
 # Constraints and taps on the placed layout
 early: build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).odb $(VIEWS_$(LEVEL))
@@ -247,7 +273,6 @@ check-floorplan: build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).odb
 # The map is written from the placed layouts. The simulation flushes a pattern
 # through every chain of a level's placed netlist and compares each scan output
 # after the chain's length, which it takes from the map.
-CHAIN_MAP_DIR := build/chain_map
 SCAN_CHAINS_hist_part := 6
 SCAN_CHAINS_hist_top := 24
 SCAN_LEVELS_hist_part := hist_part
@@ -261,9 +286,13 @@ $(CHAIN_MAP_DIR)/%.lengths $(CHAIN_MAP_DIR)/%.order: $$(foreach level,$$(SCAN_LE
 	@mkdir -p $(CHAIN_MAP_DIR)
 	python3 scripts/chain_map.py $(SCAN_DEFS_$*) --lengths $* $(CHAIN_MAP_DIR)/$*.lengths --order $(CHAIN_MAP_DIR)/$*.order
 
-doc/chain_map.rst: build/hist_part/$(LAST_STEP_hist_part).odb build/hist_top/$(LAST_STEP_hist_top).odb scripts/chain_map.py scripts/check_floorplan.py
+$(CHAIN_MAP_DIR)/chain_map.rst $(CHAIN_MAP_DIR)/$(HANDOFF_ORDER) &: build/hist_part/$(LAST_STEP_hist_part).odb \
+		build/hist_top/$(LAST_STEP_hist_top).odb scripts/chain_map.py scripts/check_floorplan.py
 	@mkdir -p $(CHAIN_MAP_DIR)
-	python3 scripts/chain_map.py $(SCAN_DEFS_hist_top) --output $@ --order $(CHAIN_MAP_DIR)/hist_top.order
+	python3 scripts/chain_map.py $(SCAN_DEFS_hist_top) --output $(CHAIN_MAP_DIR)/chain_map.rst --order $(CHAIN_MAP_DIR)/$(HANDOFF_ORDER)
+
+doc/chain_map.rst: $(CHAIN_MAP_DIR)/chain_map.rst
+	cp $< $@
 
 chain-map: doc/chain_map.rst
 
@@ -435,7 +464,7 @@ flat-timing-case: build/flat_timing/hist_part_estimate.spef build/flat_timing/hi
 # The two levels run side by side where they don't depend on each other.
 CI_STEPS := $(foreach level,$(LEVELS),bench-$(level) synth-$(level) floorplan-$(level) place-$(level) \
 	finish-$(level) early-$(level) check-floorplan-$(level) equivalence-$(level) scan-shift-$(level)) \
-	views-hist_part scan-shift-case four-state four-state-case run-record-case strict-antenna-case
+	views-hist_part scan-shift-case four-state four-state-case run-record-case strict-antenna-case handoff-case
 
 define ci_step
 @mkdir -p build/ci
@@ -494,10 +523,13 @@ ci-run-record-case:
 ci-strict-antenna-case:
 	$(call ci_step,strict-antenna-case,$(MAKE) --no-print-directory strict-antenna-case)
 
+ci-handoff-case:
+	$(call ci_step,handoff-case,$(MAKE) --no-print-directory handoff-case)
+
 ci-four-state-case:
 	$(call ci_step,four-state-case,$(MAKE) --no-print-directory four-state-case)
 
 ci-synth-hist_top: ci-views-hist_part
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/ci build/model build/signoff_ci build/signoff_early build/signoff_bench build/chain_map build/scan_shift build/four_state build/flat_timing
+	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/ci build/model build/signoff_ci build/signoff_early build/signoff_bench build/chain_map build/handoff build/handoff_case build/scan_shift build/four_state build/flat_timing

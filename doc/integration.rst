@@ -67,20 +67,42 @@ Views
 ``make`` builds the partition's LEF abstract and its Liberty views at the
 slow, typical and fast corners from its own layout, each in a session of its
 own and without a driving cell on the clock, so that the top's timing does not
-count the clock port's driver twice. ``make handoff`` writes the same set for
-the top into ``build/handoff/hist_top``, with the layout, netlists and
-parasitics of both levels and a SHA256SUMS file:
+count the clock port's driver twice. ``make handoff`` writes the same views for
+the top into ``build/handoff/hist_top``, with the layouts, netlists and
+parasitics of both levels, the scan chain map and a SHA256SUMS file:
 
-=================================  ============================================
-file                               content
-=================================  ============================================
-``hist_top.gds``                   layout, partitions and SRAMs merged in
-``hist_top.lef``                   abstract, with antenna figures on every pin
-``hist_top_{slow,typ,fast}.lib``   timing views
-``hist_top_{MODE}.sdc``            constraints of each mode
-``hist_top.v``, ``hist_part.v``    final netlists, fill cells left out
-``*_{slow,fast}.spef``             extracted parasitics of each level
-=================================  ============================================
+====================================  =============================================
+file                                  content
+====================================  =============================================
+``hist_top.gds``                      layout, partitions and SRAMs merged in
+``hist_part.gds``, ``hist_part.lef``  the partition's own layout and abstract
+``hist_top.lef``                      abstract, with antenna figures on every pin
+``hist_top_{slow,typ,fast}.lib``      timing views, each written in its own session
+``hist_top_{MODE}.sdc``               constraints of each mode (func, shift,
+                                      capture, mbist and tap)
+``hist_top.v``, ``hist_part.v``       final netlists, fill cells left out
+``*_{slow,fast}.spef``                extracted parasitics of each level
+``chain_map.rst``                     the 24 chains with their pins, segments,
+                                      lockup latches and lengths, as in the
+                                      `scan chain map <chain_map.rst>`_
+``hist_top_scan_order.tsv``           every chain cell by cell from ``scan_in``,
+                                      with position, cell and clock
+====================================  =============================================
+
+The tap mode holds the same values as func, so its SDC has the same content
+under its own name. The TAP's registers are described for test engineering
+in the `TAP register description <tap.rst>`_.
+
+Before the set counts as written, ``scripts/check_handoff.py`` checks that
+every file is there and matches SHA256SUMS, and that the files agree. It
+compares the macro, cell and pin names and pin directions of the top's LEF,
+Liberty views and netlist, and of the partition's LEF, its netlist and its
+instances in the top's netlist, the die size in each LEF with
+the boundary in the GDS, the partitions and SRAMs merged into the top's GDS,
+the clocks and test-pin values of each mode, and the chain lengths in the
+map with the cell order and the scan flops of the netlists. ``make
+handoff-case``, which CI runs, shows it failing on a small set with one file
+missing and on one with a pin renamed.
 
 The kit's extraction rules are nominal only, so the slow and fast SPEF files
 hold the same values and the corners differ by the cell libraries.

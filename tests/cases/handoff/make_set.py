@@ -1,0 +1,199 @@
+#!/usr/bin/env python3
+"""Writes a small hand-off set whose files agree, for the hand-off check's case."""
+
+import argparse
+import hashlib
+import os
+
+import klayout.db as kdb
+
+CORNERS = ("slow", "typ", "fast")
+MODES = {"func": (7.8125, 0, 0), "shift": (20.0, 1, 1), "capture": (7.8125, 1, 0), "mbist": (7.8125, 0, 0),
+         "tap": (7.8125, 0, 0)}
+MACRO = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+FLOP = "sg13g2_sdfrbpq_1"
+LATCH = "sg13g2_dllrq_1"
+
+PART_PINS = [("core_clk", "input"), ("scan_in[0]", "input"), ("scan_out[0]", "output"),
+             ("hit", "input"), ("count", "output")]
+TOP_PINS = [("core_clk", "input"), ("apb_pclk", "input"), ("tap_tck", "input"), ("test_mode", "input"),
+            ("scan_en", "input"), ("scan_in[0]", "input"), ("scan_in[1]", "input"),
+            ("scan_out[0]", "output"), ("scan_out[1]", "output"), ("tdc_valid", "input"),
+            ("readout_valid", "output")]
+PART_SIZE = (20.0, 10.0)
+TOP_SIZE = (60.0, 30.0)
+
+
+def write(folder, name, text):
+    with open(os.path.join(folder, name), "w") as file:
+        file.write(text)
+
+
+def lef(name, size, pins):
+    lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', "MACRO %s" % name, "  CLASS BLOCK ;",
+             "  SIZE %.2f BY %.2f ;" % size]
+    for number, (pin, direction) in enumerate(pins):
+        lines += ["  PIN %s" % pin, "    DIRECTION %s ;" % direction.upper(), "    USE SIGNAL ;", "    PORT",
+                  "      LAYER Metal2 ;", "        RECT %.2f 0.00 %.2f 0.50 ;" % (number + 1, number + 1.2),
+                  "    END", "  END %s" % pin]
+    for pin, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        lines += ["  PIN %s" % pin, "    DIRECTION INOUT ;", "    USE %s ;" % use, "  END %s" % pin]
+    lines += ["END %s" % name, "END LIBRARY", ""]
+    return "\n".join(lines)
+
+
+def liberty(name, corner, pins):
+    lines = ["library (%s_%s) {" % (name, corner), '  cell ("%s") {' % name,
+             '    pg_pin("VDD") {', "      pg_type : primary_power;", "    }",
+             '    pg_pin("VSS") {', "      pg_type : primary_ground;", "    }"]
+    scalars = [(pin, direction) for pin, direction in pins if "[" not in pin]
+    for pin, direction in scalars:
+        lines += ['    pin("%s") {' % pin, "      direction : %s;" % direction, "    }"]
+    for bus in ("scan_in", "scan_out"):
+        members = [(pin, direction) for pin, direction in pins if pin.startswith(bus + "[")]
+        lines += ['    bus("%s") {' % bus, "      bus_type : %s;" % bus, "      direction : %s;" % members[0][1]]
+        for pin, direction in members:
+            lines += ['    pin("%s") {' % pin, "      direction : %s;" % direction, "    }"]
+        lines += ["    }"]
+    lines += ["  }", "}", ""]
+    return "\n".join(lines)
+
+
+def ports(pins):
+    """Verilog port declarations, buses folded."""
+    names, declarations = [], []
+    for pin, direction in pins:
+        base = pin.split("[")[0]
+        if base in names:
+            continue
+        names.append(base)
+        width = sum(1 for other, _ in pins if other.split("[")[0] == base and "[" in other)
+        declarations.append(" %s %s%s;" % (direction, "[%d:0] " % (width - 1) if width else "", base))
+    return names, declarations
+
+
+def part_netlist():
+    names, declarations = ports(PART_PINS)
+    return "\n".join(["module hist_part (%s);" % ", ".join(names)] + declarations + [
+        " wire link;",
+        " %s \\chain_q[0]$_DFF_P_  (.CLK(core_clk), .D(hit), .SCD(scan_in[0]), .Q(link));" % FLOP,
+        " %s \\chain_q[1]$_DFF_P_  (.CLK(core_clk), .D(link), .SCD(link), .Q(count));" % FLOP,
+        " %s scan_lockup_0 (.GATE_N(core_clk), .D(count), .Q(scan_out[0]));" % LATCH,
+        " %s u_macro (.A_CLK(core_clk));" % MACRO,
+        "endmodule", ""])
+
+
+def top_netlist():
+    names, declarations = ports(TOP_PINS)
+    lines = ["module hist_top (%s);" % ", ".join(names)] + declarations
+    for part in range(2):
+        lines += [" wire part_out_%d;" % part,
+                  " hist_part u_part%d (.core_clk(core_clk), .scan_in(scan_in[%d]), .scan_out(part_out_%d),"
+                  " .hit(tdc_valid), .count());" % (part, part, part),
+                  " %s \\top_q[%d]$_DFF_P_  (.CLK(core_clk), .D(tdc_valid), .SCD(part_out_%d),"
+                  " .Q(scan_out[%d]));" % (FLOP, part, part, part)]
+    lines += [" %s \\u_code_table.u_macro  (.A_CLK(core_clk));" % MACRO, "endmodule", ""]
+    return "\n".join(lines)
+
+
+def sdc(mode):
+    period, test_mode, scan_en = MODES[mode]
+    lines = ["current_design hist_top",
+             "create_clock -name core_clk -period %.4f [get_ports {core_clk}]" % period,
+             "create_clock -name pclk -period 20.0000 [get_ports {apb_pclk}]",
+             "create_clock -name tck -period 50.0000 [get_ports {tap_tck}]",
+             "set_case_analysis %d [get_ports {test_mode}]" % test_mode,
+             "set_case_analysis %d [get_ports {scan_en}]" % scan_en,
+             "set_input_delay 5.0781 -clock [get_clocks {core_clk}] -max [get_ports {tdc_valid}]",
+             "set_output_delay 3.5156 -clock [get_clocks {core_clk}] -max [get_ports {readout_valid}]"]
+    if mode == "mbist":
+        lines.append("set_case_analysis 1 [get_pins {u_code_table.u_macro/A_BIST_EN}]")
+    return "\n".join(lines + [""])
+
+
+def chain_map():
+    rule = "===========  =========================  ==========================  ======  ============  =============="
+    lines = ["Scan chain map", "==============", "", "Chains", "------", "", rule,
+             "input        partition segment (flops)  top flops, clocks           length  output        lockup latches",
+             rule]
+    for chain in range(2):
+        lines.append("scan_in[%d]   u_part%d chain 0 (2)        1, core_clk                 3       scan_out[%d]"
+                     "   u_part%d/scan_lockup_0" % (chain, chain, chain, chain))
+    return "\n".join(lines + [rule, ""])
+
+
+def scan_order():
+    lines = ["level\tchain\tposition\tinstance\tcell\tclock",
+             "hist_part\t0\t1\tchain_q[0]$_DFF_P_\t%s\tcore_clk" % FLOP,
+             "hist_part\t0\t2\tchain_q[1]$_DFF_P_\t%s\tcore_clk" % FLOP,
+             "hist_part\t0\t-\tscan_lockup_0\t%s\tcore_clk" % LATCH]
+    for chain in range(2):
+        lines += ["hist_top\t%d\t1\tu_part%d/chain_q[0]$_DFF_P_\t%s\tcore_clk" % (chain, chain, FLOP),
+                  "hist_top\t%d\t2\tu_part%d/chain_q[1]$_DFF_P_\t%s\tcore_clk" % (chain, chain, FLOP),
+                  "hist_top\t%d\t-\tu_part%d/scan_lockup_0\t%s\tcore_clk" % (chain, chain, LATCH),
+                  "hist_top\t%d\t3\ttop_q[%d]$_DFF_P_\t%s\tcore_clk" % (chain, chain, FLOP)]
+    return "\n".join(lines + [""])
+
+
+def layouts(folder):
+    """The partition alone, and the top with two partitions and a macro merged in."""
+    for level in ("hist_part", "hist_top"):
+        layout = kdb.Layout()
+        layout.dbu = 0.001
+        boundary = layout.layer(189, 4)
+        metal = layout.layer(8, 0)
+        macro = layout.create_cell(MACRO)
+        macro.shapes(metal).insert(kdb.DBox(0, 0, 4, 2))
+        part = layout.create_cell("hist_part")
+        part.shapes(boundary).insert(kdb.DBox(0, 0, *PART_SIZE))
+        part.insert(kdb.DCellInstArray(macro.cell_index(), kdb.DTrans(kdb.DVector(2, 2))))
+        top = part
+        if level == "hist_top":
+            top = layout.create_cell("hist_top")
+            top.shapes(boundary).insert(kdb.DBox(0, 0, *TOP_SIZE))
+            for number in range(2):
+                top.insert(kdb.DCellInstArray(part.cell_index(), kdb.DTrans(kdb.DVector(5 + 25 * number, 5))))
+            top.insert(kdb.DCellInstArray(macro.cell_index(), kdb.DTrans(kdb.DVector(5, 20))))
+        layout.write(os.path.join(folder, level + ".gds"))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder")
+    parser.add_argument("--drop", help="leave this file out of the set")
+    parser.add_argument("--rename-pin", nargs=2, metavar=("OLD", "NEW"), help="rename a pin in the top's LEF")
+    args = parser.parse_args()
+    os.makedirs(args.folder, exist_ok=True)
+
+    top_pins = TOP_PINS
+    if args.rename_pin:
+        top_pins = [(args.rename_pin[1] if pin == args.rename_pin[0] else pin, direction)
+                    for pin, direction in TOP_PINS]
+    write(args.folder, "hist_part.lef", lef("hist_part", PART_SIZE, PART_PINS))
+    write(args.folder, "hist_top.lef", lef("hist_top", TOP_SIZE, top_pins))
+    for corner in CORNERS:
+        write(args.folder, "hist_top_%s.lib" % corner, liberty("hist_top", corner, TOP_PINS))
+    write(args.folder, "hist_part.v", part_netlist())
+    write(args.folder, "hist_top.v", top_netlist())
+    for mode in MODES:
+        write(args.folder, "hist_top_%s.sdc" % mode, sdc(mode))
+    for level in ("hist_top", "hist_part"):
+        for corner in ("slow", "fast"):
+            write(args.folder, "%s_%s.spef" % (level, corner),
+                  '*SPEF "IEEE 1481-1998"\n*DESIGN "%s"\n*T_UNIT 1 NS\n' % level)
+    write(args.folder, "chain_map.rst", chain_map())
+    write(args.folder, "hist_top_scan_order.tsv", scan_order())
+    layouts(args.folder)
+
+    if args.drop:
+        os.remove(os.path.join(args.folder, args.drop))
+    with open(os.path.join(args.folder, "SHA256SUMS"), "w") as sums:
+        for name in sorted(os.listdir(args.folder)):
+            if name != "SHA256SUMS":
+                with open(os.path.join(args.folder, name), "rb") as file:
+                    sums.write("%s  %s\n" % (hashlib.sha256(file.read()).hexdigest(), name))
+    return 0
+
+
+if __name__ == "__main__":
+    raise SystemExit(main())
