@@ -181,14 +181,15 @@ finish: build/$(LEVEL)/final.odb
 
 # Partition views
 # The abstract and each corner's timing view are written in sessions of their
-# own, from constraints without the driving cell.
+# own, from constraints without the driving cell. The timing views leave the
+# test pins free, so that one view serves every mode of the top.
 build/hist_part/views.stamp: build/hist_part/$(VIEW_SOURCE).odb FORCE
 	$(call stamp,$< flow/views.tcl $(FLOW_SHARED_hist_part) constraints/hist_part_views.sdc constraints/hist_part.sdc,$(VIEW_CORNERS))
 
 $(PART_LEF) $(PART_LIBS) &: build/hist_part/views.stamp
 	@mkdir -p $(VIEWS_DIR)
 	$(call layout_step,hist_part,views,views_lef,VIEW=lef)
-	$(foreach corner,$(VIEW_CORNERS),$(call layout_step,hist_part,views,views_$(corner),VIEW=$(corner) SDC_FUNC=constraints/hist_part_views.sdc)$(newline))
+	$(foreach corner,$(VIEW_CORNERS),$(call layout_step,hist_part,views,views_$(corner),VIEW=$(corner) SDC_VIEWS=constraints/hist_part_views.sdc)$(newline))
 
 views: $(PART_LEF) $(PART_LIBS)
 
@@ -208,7 +209,7 @@ $(TOP_VIEW_FILES) &: build/hist_top/views.stamp
 	@mkdir -p $(TOP_VIEWS_DIR)
 	$(call layout_step,hist_top,views,views_lef,VIEW=lef)
 	$(call layout_step,hist_top,views,views_sdc,VIEW=sdc)
-	$(foreach corner,$(VIEW_CORNERS),$(call layout_step,hist_top,views,views_$(corner),VIEW=$(corner) SDC_FUNC=constraints/hist_top_views.sdc)$(newline))
+	$(foreach corner,$(VIEW_CORNERS),$(call layout_step,hist_top,views,views_$(corner),VIEW=$(corner) SDC_VIEWS=constraints/hist_top_views.sdc)$(newline))
 
 handoff: build/hist_top/final.odb build/hist_part/final.odb $(TOP_VIEW_FILES)
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)

@@ -1,5 +1,5 @@
 # Histogram partition constraints, shared by every mode
-# A mode file sets sdc_mode (func, shift, capture or mbist) and sources this one.
+# A mode file sets sdc_mode (func, shift, capture, mbist or views) and sources this one.
 
 # Core clock
 # Scan shift runs at 50 MHz from the tester, every other mode at 128 MHz.
@@ -17,6 +17,8 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Test pins by mode
+# The views for the top leave test_mode, scan_en and bist_en free, because
+# one Liberty per corner has to carry the arcs of every mode that the top times.
 switch $sdc_mode {
     func -
     mbist {
@@ -31,6 +33,7 @@ switch $sdc_mode {
         set_case_analysis 1 [get_ports test_mode]
         set_case_analysis 0 [get_ports scan_en]
     }
+    views {}
 }
 
 # BIST enable held in mbist mode

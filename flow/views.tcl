@@ -63,7 +63,7 @@ if {$view eq "lef"} {
 
   # The driving cell of the clock port would be counted into every arc, so
   # the views are timed from a copy of the constraints without it.
-  set file [open $::env(SDC_FUNC)]
+  set file [open $::env(SDC_VIEWS)]
   set text [regsub -all {\\\n} [read $file] " "]
   close $file
   set file [open $view_dir/${level}_views.sdc w]
