@@ -415,18 +415,32 @@ build/flat_timing/%_estimate.spef: build/%/$$(LAST_STEP_$$*).odb scripts/estimat
 	env DATABASE=$< SPEF=$@ $(LAYOUT_SESSION) scripts/estimate_parasitics.tcl > build/flat_timing/$*_estimate.log 2>&1 \
 		|| { tail -20 build/flat_timing/$*_estimate.log; exit 1; }
 
-flat-timing: $(FLAT_ESTIMATES)
+# The top's constraints are first resolved in a session of the top alone, with
+# the partitions' views, so that the ports count from the same registers as at
+# sign-off.
+TOP_SDC_DIR := build/flat_timing/constraints
+TOP_SPEF_FOR = $(if $(filter 1,$(FLAT_ESTIMATE)),build/flat_timing/hist_top_estimate.spef,build/hist_top/$(LAST_STEP_hist_top)_$1.spef)
+
+flat-timing: $(FLAT_ESTIMATES) $(PART_LIBS)
 	@mkdir -p build/flat_timing
+	@rm -rf $(TOP_SDC_DIR)
 	@status=0; for corner in $(FLAT_CORNERS); do \
-		env $(FLAT_INPUTS) ESTIMATE=$(FLAT_ESTIMATE) CORNER=$$corner REPORT_DIR=build/flat_timing \
+		env TOP_NETLIST=build/hist_top/$(LAST_STEP_hist_top).v TOP_SPEF=$(call TOP_SPEF_FOR,$$corner) MODES="$(MODES_hist_top)" THREADS=$(THREADS) \
+			CORNER=$$corner REPORT_DIR=$(TOP_SDC_DIR) BUILD_DIR=build/hist_top \
+			$(LAYOUT_SESSION) scripts/top_constraints.tcl > build/flat_timing/constraints_$$corner.log 2>&1 \
+			|| echo "top constraints at the $$corner corner not resolved, see build/flat_timing/constraints_$$corner.log"; \
+		env $(FLAT_INPUTS) ESTIMATE=$(FLAT_ESTIMATE) CORNER=$$corner REPORT_DIR=build/flat_timing TOP_SDC_DIR=$(TOP_SDC_DIR) \
 			$(LAYOUT_SESSION) scripts/flat_timing.tcl > build/flat_timing/$$corner.log 2>&1 || status=1; \
 		grep -h '^flat timing\|^parasitics\|^FLAT TIMING' build/flat_timing/$$corner.log; \
 	done; exit $$status
 
 # Flat timing must fail when the partitions are given the top's SPEF.
-flat-timing-case: build/flat_timing/hist_part_estimate.spef build/flat_timing/hist_top_estimate.spef
+flat-timing-case: build/flat_timing/hist_part_estimate.spef build/flat_timing/hist_top_estimate.spef $(PART_LIBS)
+	env TOP_NETLIST=build/hist_top/$(LAST_STEP_hist_top).v TOP_SPEF=build/flat_timing/hist_top_estimate.spef MODES=func \
+		THREADS=$(THREADS) CORNER=slow REPORT_DIR=build/flat_timing/case BUILD_DIR=build/hist_top \
+		$(LAYOUT_SESSION) scripts/top_constraints.tcl > build/flat_timing/case_constraints.log 2>&1
 	! env $(FLAT_INPUTS) ESTIMATE=1 $$(cat $(FLAT_CASE).env) CORNER=slow MODES=func REPORT_DIR=build/flat_timing/case \
-		$(LAYOUT_SESSION) scripts/flat_timing.tcl > build/flat_timing/case.log 2>&1
+		TOP_SDC_DIR=build/flat_timing/case $(LAYOUT_SESSION) scripts/flat_timing.tcl > build/flat_timing/case.log 2>&1
 	@while read -r line; do grep -qF "$$line" build/flat_timing/case.log \
 		|| { echo "top SPEF in the partitions: '$$line' not reported"; exit 1; }; done < $(FLAT_CASE).expected
 	@echo "top SPEF in the partitions: caught"

@@ -30,10 +30,14 @@ foreach variable {PART_NETLIST TOP_NETLIST} {
   lappend netlists $netlist
 }
 
+# The top's constraints come resolved against its own registers, as sign-off
+# reads them, from scripts/top_constraints.tcl. Read here as they stand, they
+# would count the partitions' registers into the ports' reference.
+set sdc_dir [setting TOP_SDC_DIR]
 foreach mode $modes {
-  set sdc_file($mode) constraints/hist_top_$mode.sdc
-  if {![file readable $sdc_file($mode)]} {
-    lappend missing $sdc_file($mode)
+  set sdc_file($mode) $sdc_dir/hist_top_${mode}_$corner.sdc
+  if {$sdc_dir eq "" || ![file readable $sdc_file($mode)]} {
+    lappend missing "TOP_SDC_DIR ($sdc_file($mode))"
   }
 }
 
@@ -74,6 +78,8 @@ if {[llength $missing]} {
 }
 
 # Libraries of the corner
+# Standard cells come from the platform, as in the layout steps and sign-off.
+# The kit's own copy is a later revision with other tables.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 switch $corner {
   slow {
@@ -89,7 +95,7 @@ switch $corner {
     exit 1
   }
 }
-set lib_files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+set lib_files [list $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$cell_corner.lib]
 foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
   lappend lib_files $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
 }
@@ -192,9 +198,6 @@ foreach level [concat hist_top $parts] {
 }
 
 # Constraints by mode
-# The flow sets clock_tree_built once the tree is in, and the constraints
-# then measure the port budgets from the mean clock arrival.
-set ::clock_tree_built 1
 foreach mode $modes {
   set_mode $mode
   read_sdc -mode $mode $sdc_file($mode)
