@@ -237,3 +237,56 @@ The review checked and held the TDC input budget with capture flops up to
 its pins (1.6 ns left), paths of up to 2.1 mm between the two pairs (at most
 4.0 ns), the north end's pins under the pair (22% of its tracks), the 0.11 mW
 of code-table reads and the clock trunk lengths to the partition pins.
+
+Test-mode timing
+----------------
+
+A later reading of the constraints and the views, with the routed top of
+7197ac4, found three faults in how the test modes are timed. The figures are
+in ``runs/test_mode_timing.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - j
+     - In shift the tester drives core_clk and apb_pclk from one 50 MHz
+       clock, but shift kept the asynchronous bound and the hold false path
+       between them. No hold check reached the hops between pclk and core_clk
+       flops. Timed as one pair, shift hold misses by 1.127 ns at the slow
+       corner, on functional D pins of scan flops between the APB and the
+       core, whose trees differ by about 0.65 ns.
+     - serious
+     - Shift gives both clocks one period and waveform and no exception
+       between them. The four scan hops, all through lockup latches, meet
+       hold by more than 9 ns. The next layout run must repair the D-pin
+       misses.
+     - open: ``--only timing`` on the next top layout, shift hold at every
+       corner
+   * - k
+     - The partition's Liberty was written with test_mode and scan_en held
+       at 0, and the top times shift, capture and mbist with it.
+     - minor
+     - The views leave test_mode, scan_en and bist_en free. The old views
+       already carried the scan_in checks and the scan_out arcs, so the
+       top's shift timing held the 24 scan_in hops and the scan_out hops
+       before and after. The new views add scan_en's setup and hold arcs.
+     - ``--only timing`` on the top with the rebuilt views, flat timing as
+       the cross-check
+   * - l
+     - Flat timing read hold at the TDC capture flops 90 ps lower than
+       sign-off on the same path (0.003 against 0.093 ns at the fast
+       corner). In the flat netlist the ports' reference counted the
+       partitions' registers, and flat timing read the kit's later
+       standard-cell Liberty, not the platform's that the layout and
+       sign-off use.
+     - moderate
+     - Flat timing reads the top's constraints resolved in a session of the
+       top alone, with the partitions' views, and the platform's Liberty.
+       It then reads 0.095 ns on that path.
+     - ``make flat-timing``, against the top's sign-off hold at both corners

@@ -67,7 +67,9 @@ Views
 ``make`` builds the partition's LEF abstract and its Liberty views at the
 slow, typical and fast corners from its own layout, each in a session of its
 own and without a driving cell on the clock, so that the top's timing does not
-count the clock port's driver twice. ``make handoff`` writes the same set for
+count the clock port's driver twice. The partition's views leave test_mode,
+scan_en and bist_en free, because the top times all its modes with one view
+per corner. ``make handoff`` writes the same set for
 the top into ``build/handoff/hist_top``, with the layout, netlists and
 parasitics of both levels and a SHA256SUMS file:
 

@@ -439,7 +439,11 @@ mbist    0          0        core 7.8125, BIST enable held     controller to mac
 tap      0          0        tck 50, core 7.8125               TAP launch and status
 =======  =========  =======  ================================  =====================
 
-The partition has the modes func, shift, capture and mbist.
+In shift the two clocks from the tester are one synchronous pair, with the
+same period and waveform and no exception between them, so every scan hop
+between pclk and core_clk flops has setup and hold checks. In every other
+mode pclk and core_clk are asynchronous. The partition has the modes func,
+shift, capture and mbist.
 
 
 Memory BIST

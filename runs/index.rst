@@ -159,3 +159,13 @@ the standard-cell area with scan flops, SRAMs excluded.
      - 
      - 0 at both levels
      - 352,315 (top's own)
+   * - `test-mode timing <test_mode_timing.rst>`_
+     - 7197ac4 layout, 84bb81e and b2007f2
+     - hist_top
+     - timing of the routed top with shift timed as one clock pair and the new views; slack fails in shift hold
+     - +1.019 (top); +0.434 flat
+     - 0
+     - -1.127 (top, shift); -1.133 flat (shift); +0.054 (top and flat, function)
+     - 
+     - not run
+     - 352,315 (top's own)
