@@ -21,6 +21,18 @@ env TOP=$(TOP_$1) RTL_FILES="$(RTL_$1)" SDC_FILE=$(SDC_SYNTH_$1) BUILD_DIR=build
 @grep -h 'FLOW-040' build/$1/synth.log
 endef
 
+# Synthesis with the units kept apart, and their flops and area
+# The result stays beside the level's own synthesis, which it does not replace.
+# $1 level
+define synthesize_units
+@mkdir -p build/$1/units
+env TOP=$(TOP_$1) RTL_FILES="$(RTL_$1)" SDC_FILE=$(SDC_SYNTH_$1) BUILD_DIR=build/$1/units THREADS=$(THREADS) \
+	RESETS="$(RESETS_$1)" BLACKBOXES="$(BOXES_$1)" BOX_LIBS="$(BOX_LIBS_$1)" BOX_LEFS="$(BOX_LEFS_$1)" KEEP_UNITS="$(UNITS_$1)" \
+	$(GATESYN) tools/synth.tcl > build/$1/units/synth.log 2>&1 \
+	|| { tail -20 build/$1/units/synth.log; exit 1; }
+python3 tools/unit_area.py build/$1/units/synth_stat.txt
+endef
+
 # Clock tree options of the router's own
 # OpenROAD's tree builder has no bound on skew or slew and ignores latency
 # set on pins, so these options come in here. CTS_ARGS is read after the

@@ -39,6 +39,10 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 if {$env(RESETS) ne ""} {
     set_reset_inputs $env(RESETS)
 }
+# Units kept apart, for an area count by unit
+if {[info exists env(KEEP_UNITS)] && $env(KEEP_UNITS) ne ""} {
+    set_keep_hierarchy {*}$env(KEEP_UNITS)
+}
 set boxes {}
 foreach box $env(BLACKBOXES) {
     lappend boxes -blackbox $box
