@@ -26,7 +26,7 @@ endef
 .SECONDARY:
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan place cts route finish views handoff early bench model check-floorplan equivalence chain-map scan-shift \
+.PHONY: FORCE synth unit-area floorplan place cts route finish views handoff early bench model check-floorplan equivalence chain-map scan-shift \
 	scan-shift-case four-state four-state-case run-record-case flat-timing flat-timing-case global_route picture spine-crossings strict-antenna strict-antenna-case signoff ci ci-steps clean
 
 # Design files, from each level's design description
@@ -112,6 +112,12 @@ build/%/synth.v: build/%/synth.stamp
 
 synth: build/$(LEVEL)/synth.v
 	@python3 tests/cell_count.py build/$(LEVEL)/synth_cells.txt signoff/$(LEVEL).limits.toml
+
+# Flops and cell area by unit, each flop counted as a scan flop
+UNITS_hist_part := part_input part_matcher part_router part_bank part_readout part_regs part_bist
+
+unit-area:
+	$(call synthesize_units,$(LEVEL))
 
 # Floorplan and placement
 build/%/floorplan.stamp: build/%/synth.v FORCE $$(VIEWS_$$*)
