@@ -271,6 +271,10 @@ RUN = 1, BIST_START = 1     BIST busy             nothing, START_REFUSED and    
 
 Settings written during a step are accepted, but the shots and timestamps
 around the write may see either value. Write them while the block is idle.
+A pair of history entries keeps the points that its spacing earned under the
+tolerances in force when its newer entry was scored. So for up to 64 cycles
+after a MATCH write, a photon can judge its own spacing under the new
+tolerances and an older pair under the old ones.
 
 
 TAP

@@ -186,8 +186,12 @@ cycles.
 
 HISTORY_DEPTH is a package parameter, planned at 5, with 2 the lowest and 6
 the highest. It is the sizing parameter. At depth H each candidate needs H
-second-spacing errors and H(H-1)/2 first-spacing errors, so at depth 5 the
-eight matchers of a partition compute 600 errors every cycle. Datapaths are
+second-spacing errors and H(H-1)/2 first-spacing errors. A first spacing is
+the difference of two history entries, so it is judged once, when its newer
+entry is the photon being scored. The history then keeps, for each pair, the
+spacing's code field (4 bits) and its points (2 bits) rather than the 9-bit
+difference, and a matcher judges only its photon's H-1 spacings against the
+tolerances in each cycle. Datapaths are
 kept to the widths the function needs and pipeline flops to the stages that
 timing needs, because scan flops (63.5 um2) dominate the area. No matcher
 stage holds more than one subtract and one compare level, or one 5-way

@@ -1,9 +1,9 @@
-// Timestamp history of one receiver, newest entry first. Each entry keeps its
-// biased differences to the older entries, which it took over from the matcher
-// when it was the photon being scored, and all but the oldest keep their time.
-// Times are written from the difference stage and the rest from the scoring
-// stage one cycle later, which the two-cycle spacing of a receiver's photons
-// allows.
+// Timestamp history of one receiver, newest entry first. Each entry keeps, for
+// every older entry, the code field of their biased difference and the points
+// that the difference earned, all taken over from the matcher when it was the
+// photon being scored. All but the oldest entry keep their time. Times are
+// written from the difference stage and the rest from the scoring stage one
+// cycle later, which the two-cycle spacing of a receiver's photons allows.
 module part_history
   import hist_pkg::*;
 (
@@ -15,11 +15,15 @@ module part_history
   input  logic                                                   time_write,
   input  logic [TS_W-1:0]                                        new_time,
   input  logic                                                   pair_write,
-  input  logic [HISTORY_DEPTH-2:0][DIFF_W-2:0]                   new_difference,
+  input  logic [HISTORY_DEPTH-2:0][3:0]                          new_code,
+  input  logic [HISTORY_DEPTH-2:0]                               new_fine,
+  input  logic [HISTORY_DEPTH-2:0]                               new_any,
 
   output logic [HISTORY_DEPTH-2:0][TS_W-1:0]                     entry_time,
   output logic [HISTORY_DEPTH-1:0]                               entry_usable,
-  output logic [HISTORY_DEPTH*(HISTORY_DEPTH-1)/2-1:0][DIFF_W-2:0] pair_difference
+  output logic [HISTORY_DEPTH*(HISTORY_DEPTH-1)/2-1:0][3:0]     pair_code,
+  output logic [HISTORY_DEPTH*(HISTORY_DEPTH-1)/2-1:0]          pair_fine,
+  output logic [HISTORY_DEPTH*(HISTORY_DEPTH-1)/2-1:0]          pair_any
 );
 
   localparam int DEPTH = HISTORY_DEPTH;
@@ -59,15 +63,21 @@ module part_history
     end
   end
 
-  // Differences and stamps
+  // Pairs and stamps
+  // A pair keeps the points of its spacing rather than the error, so it keeps
+  // the tolerances that were in force when its newer entry was scored.
   always_ff @(posedge pair_clk) begin
     entry_stamp <= {entry_stamp[DEPTH-2:0], cycle_count};
     for (int older = 1; older < DEPTH; older++) begin
-      pair_difference[pair_index(0, older)] <= new_difference[older-1];
+      pair_code[pair_index(0, older)] <= new_code[older-1];
+      pair_fine[pair_index(0, older)] <= new_fine[older-1];
+      pair_any[pair_index(0, older)] <= new_any[older-1];
     end
     for (int newer = 1; newer < DEPTH - 1; newer++) begin
       for (int older = newer + 1; older < DEPTH; older++) begin
-        pair_difference[pair_index(newer, older)] <= pair_difference[pair_index(newer - 1, older - 1)];
+        pair_code[pair_index(newer, older)] <= pair_code[pair_index(newer - 1, older - 1)];
+        pair_fine[pair_index(newer, older)] <= pair_fine[pair_index(newer - 1, older - 1)];
+        pair_any[pair_index(newer, older)] <= pair_any[pair_index(newer - 1, older - 1)];
       end
     end
   end

@@ -62,7 +62,12 @@ module part_matcher
 
   logic [DEPTH-2:0][TS_W-1:0]   entry_time;
   logic [DEPTH-1:0]             entry_usable;
-  logic [PAIRS-1:0][SPAN_W-1:0] pair_difference;
+  logic [PAIRS-1:0][3:0]        pair_code;
+  logic [PAIRS-1:0]             gap_fine;
+  logic [PAIRS-1:0]             gap_any;
+  logic [DEPTH-2:0][3:0]        recent_code;
+  logic [DEPTH-2:0]             recent_fine;
+  logic [DEPTH-2:0]             recent_any;
 
   // Stage 1: differences to the history
   logic [DEPTH-2:0][SPAN_W-1:0] difference;
@@ -108,17 +113,17 @@ module part_matcher
     .time_write(photon_valid),
     .new_time(photon_time),
     .pair_write(score_valid),
-    .new_difference(difference_q),
+    .new_code(recent_code),
+    .new_fine(recent_fine),
+    .new_any(recent_any),
     .entry_time(entry_time),
     .entry_usable(entry_usable),
-    .pair_difference(pair_difference)
+    .pair_code(pair_code),
+    .pair_fine(gap_fine),
+    .pair_any(gap_any)
   );
 
   // Stage 2: spacing points, pair scores and delays
-  logic [DEPTH-2:0]                       recent_fine;
-  logic [DEPTH-2:0]                       recent_any;
-  logic [PAIRS-1:0]                       gap_fine;
-  logic [PAIRS-1:0]                       gap_any;
   logic [PAIRS-1:0]                       pair_live;
   logic [PAIRS-1:0]                       pair_three;
   logic [PAIRS-1:0]                       pair_four;
@@ -131,14 +136,13 @@ module part_matcher
   logic [1:0]                             bin_low_q;
 
   // Points shared by all candidates
+  // The points of the history's own pairs were found when their newer entry
+  // was scored here, so only the photon's spacings are judged now.
   always_comb begin
     for (int a = 0; a < DEPTH - 1; a++) begin
+      recent_code[a] = difference_q[a][SPAN_W-1:5];
       recent_fine[a] = near(difference_q[a][4:0], tol_fine);
       recent_any[a] = recent_fine[a] | near(difference_q[a][4:0], tol_coarse);
-    end
-    for (int p = 0; p < PAIRS; p++) begin
-      gap_fine[p] = near(pair_difference[p][4:0], tol_fine);
-      gap_any[p] = gap_fine[p] | near(pair_difference[p][4:0], tol_coarse);
     end
     for (int newer = 0; newer < DEPTH - 1; newer++) begin
       for (int older = newer + 1; older < DEPTH; older++) begin
@@ -161,7 +165,7 @@ module part_matcher
     logic             four;
     for (int k = 0; k < CANDIDATES; k++) begin
       for (int a = 0; a < DEPTH - 1; a++) begin
-        recent_hit[a] = difference_q[a][SPAN_W-1:5] == candidate_c2[k];
+        recent_hit[a] = recent_code[a] == candidate_c2[k];
       end
       two = 1'b0;
       three = 1'b0;
@@ -169,7 +173,7 @@ module part_matcher
       for (int newer = 0; newer < DEPTH - 1; newer++) begin
         for (int older = newer + 1; older < DEPTH; older++) begin
           both = pair_live[pair_index(newer, older)] & recent_hit[newer]
-                 & (pair_difference[pair_index(newer, older)][SPAN_W-1:5] == candidate_c1[k]);
+                 & (pair_code[pair_index(newer, older)] == candidate_c1[k]);
           two = two | both;
           three = three | (both & pair_three[pair_index(newer, older)]);
           four = four | (both & pair_four[pair_index(newer, older)]);
