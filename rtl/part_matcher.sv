@@ -80,10 +80,12 @@ module part_matcher
   logic                         score_valid;
   logic                         score_window;
 
+  // The history keeps each time with the bias already added, so that the
+  // subtract here has two operands.
   always_comb begin
     logic [TS_W-1:0] biased;
     for (int a = 0; a < DEPTH - 1; a++) begin
-      biased = photon_time - entry_time[a] - SPACING_BIAS;
+      biased = photon_time - entry_time[a];
       difference[a][SPAN_W-1:5] = biased[SPAN_W-1:5];
       difference[a][4:0] = (biased[TS_W-1:SPAN_W] == '0) ? biased[4:0] : 5'd0;
     end
@@ -111,7 +113,7 @@ module part_matcher
     .scan_en(scan_en),
     .cycle_count(cycle_count),
     .time_write(photon_valid),
-    .new_time(photon_time),
+    .new_time(photon_time + SPACING_BIAS),
     .pair_write(score_valid),
     .new_code(recent_code),
     .new_fine(recent_fine),
