@@ -79,9 +79,11 @@ module hist_part (
   logic [$clog2(AGE_LIMIT)-1:0]        cycle_count;
   logic [CTX_EMIT-1:0][3:0]            context_c1;
   logic [CTX_EMIT-1:0][3:0]            context_c2;
-  logic [CTX_EMIT-1:0][TIMEBASE_W-1:0] context_last_fire;
+  logic [CTX_EMIT-1:0][4:0]            context_spacing;
   logic [CTX_EMIT-1:0]                 context_valid;
+  logic [TS_W-1:0]                     delay_origin;
   logic                                input_idle;
+  logic [TS_W-1:0]                     range_offset;
 
   part_input u_input (
     .clk(core_clk),
@@ -91,6 +93,7 @@ module hist_part (
     .ts_half(ts_half),
     .ts_window(ts_window),
     .readout_active(readout_active),
+    .range_offset(range_offset),
     .ctx_code(ctx_code),
     .ctx_valid(ctx_valid),
     .ctx_t0(ctx_t0),
@@ -102,8 +105,9 @@ module hist_part (
     .cycle_count(cycle_count),
     .context_c1(context_c1),
     .context_c2(context_c2),
-    .context_last_fire(context_last_fire),
+    .context_spacing(context_spacing),
     .context_valid(context_valid),
+    .delay_origin(delay_origin),
     .input_idle(input_idle)
   );
 
@@ -111,7 +115,6 @@ module hist_part (
   logic [3:0]                  tol_fine;
   logic [3:0]                  tol_coarse;
   logic [2:0]                  threshold;
-  logic [TS_W-1:0]             range_offset;
   logic [NUM_BANK-1:0][2:0]    queue_drops;
   logic [NUM_BANK-1:0][8:0]    bist_fail_address;
 
@@ -151,12 +154,12 @@ module hist_part (
       .photon_window(photon_window[i]),
       .candidate_c1(context_c1[i+4:i]),
       .candidate_c2(context_c2[i+4:i]),
-      .candidate_last_fire(context_last_fire[i+4:i]),
+      .candidate_spacing(context_spacing[i+4:i]),
       .candidate_valid(context_valid[i+4:i]),
       .tol_fine(tol_fine),
       .tol_coarse(tol_coarse),
       .threshold(threshold),
-      .range_offset(range_offset),
+      .delay_origin(delay_origin),
       .hit_valid(hit_valid[i]),
       .hit_owner(hit_owner[i]),
       .hit_bin(hit_bin[i]),

@@ -1,9 +1,11 @@
 // Photon input stage and shot context of one partition. A timestamp crosses
 // from the top in two halves on consecutive cycles, so it is whole in the
 // cycle after its lower half, and it leaves then with the window bit sampled
-// in its start cycle. The shot context is copied from the pins two cycles after
+// in its start cycle. The codes are copied from the pins two cycles after
 // ctx_commit, which is the cycle in which the first photon of the new window
-// reaches the matcher's scoring stage, the only stage that reads the context.
+// reaches the matcher's scoring stage, the only stage that reads them. The
+// delay origin, 32 (T0 + 4) + range_offset, changes one cycle earlier for the
+// difference stage.
 module part_input
   import hist_pkg::*;
 (
@@ -15,6 +17,7 @@ module part_input
   input  logic [RX_PER_PART-1:0][TS_W/2-1:0]  ts_half,
   input  logic                                ts_window,
   input  logic                                readout_active,
+  input  logic [TS_W-1:0]                     range_offset,
 
   input  logic [CTX_EMIT-1:0][7:0]            ctx_code,
   input  logic [CTX_EMIT-1:0]                 ctx_valid,
@@ -29,8 +32,9 @@ module part_input
 
   output logic [CTX_EMIT-1:0][3:0]            context_c1,
   output logic [CTX_EMIT-1:0][3:0]            context_c2,
-  output logic [CTX_EMIT-1:0][TIMEBASE_W-1:0] context_last_fire,
+  output logic [CTX_EMIT-1:0][4:0]            context_spacing,
   output logic [CTX_EMIT-1:0]                 context_valid,
+  output logic [TS_W-1:0]                     delay_origin,
 
   output logic                                input_idle
 );
@@ -120,7 +124,7 @@ module part_input
   logic                                commit_q;
   logic                                load_context;
   logic                                context_clk;
-  logic [CTX_EMIT-1:0][TIMEBASE_W-1:0] last_fire;
+  logic [TIMEBASE_W-1:0]               t0_q;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -132,12 +136,14 @@ module part_input
     end
   end
 
-  // The third fire of emitter j is at T0 + S1 + S2, with S = 2 + c.
-  always_comb begin
-    for (int j = 0; j < CTX_EMIT; j++) begin
-      last_fire[j] = ctx_t0 + TIMEBASE_W'(4) + TIMEBASE_W'(ctx_code[j][3:0])
-                     + TIMEBASE_W'(ctx_code[j][7:4]);
+  // Delay origin
+  // The third fire of emitter j is at T0 + 4 + c1 + c2, so the matchers take
+  // D = t - delay_origin - 32 (c1 + c2). ctx_t0 holds from the commit cycle on.
+  always_ff @(posedge clk) begin
+    if (ctx_commit) begin
+      t0_q <= ctx_t0;
     end
+    delay_origin <= {range_offset[TS_W-1:5] + t0_q + TIMEBASE_W'(4), range_offset[4:0]};
   end
 
   clock_gate u_context_gate (
@@ -151,8 +157,8 @@ module part_input
     for (int j = 0; j < CTX_EMIT; j++) begin
       context_c1[j] <= ctx_code[j][3:0];
       context_c2[j] <= ctx_code[j][7:4];
+      context_spacing[j] <= 5'(ctx_code[j][3:0]) + 5'(ctx_code[j][7:4]);
     end
-    context_last_fire <= last_fire;
     context_valid <= ctx_valid;
   end
 

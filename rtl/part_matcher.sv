@@ -20,13 +20,13 @@ module part_matcher
 
   input  logic [4:0][3:0]                 candidate_c1,
   input  logic [4:0][3:0]                 candidate_c2,
-  input  logic [4:0][TIMEBASE_W-1:0]      candidate_last_fire,
+  input  logic [4:0][4:0]                 candidate_spacing,
   input  logic [4:0]                      candidate_valid,
 
   input  logic [3:0]                      tol_fine,
   input  logic [3:0]                      tol_coarse,
   input  logic [2:0]                      threshold,
-  input  logic [TS_W-1:0]                 range_offset,
+  input  logic [TS_W-1:0]                 delay_origin,
 
   output logic                            hit_valid,
   output logic [3:0]                      hit_owner,
@@ -91,7 +91,7 @@ module part_matcher
     end
   end
 
-  assign offset_time = photon_time - range_offset;
+  assign offset_time = photon_time - delay_origin;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -187,7 +187,7 @@ module part_matcher
 
   // Delay below 4096 LSB, counted from the third fire
   for (genvar k = 0; k < CANDIDATES; k++) begin : g_delay
-    assign delay_high[k] = offset_time_q[TS_W-1:5] - candidate_last_fire[k];
+    assign delay_high[k] = offset_time_q[TS_W-1:5] - TIMEBASE_W'(candidate_spacing[k]);
     assign eligible[k] = score_valid & score_window & candidate_valid[k]
                          & (delay_high[k] < TIMEBASE_W'(RANGE_LIMIT / 32));
   end
