@@ -1,9 +1,9 @@
 // Code matcher of one receiver. A photon is scored for five candidate emitters
 // (context indices RECEIVER to RECEIVER+4, the own emitter in the middle) in
-// three stages: differences to the history, spacing points with pair scores and
-// delays per candidate, and the owner. The differences and their distances from
-// the nominal spacing are shared by all candidates, so the only work per
-// candidate and difference is a 4-bit compare against the code.
+// three stages: differences to the history with their spacing points, pair
+// scores and delays per candidate, and the owner. The differences and their
+// points are shared by all candidates, so the only work per candidate and
+// difference is a 4-bit compare against the code.
 module part_matcher
   import hist_pkg::*;
 #(
@@ -40,9 +40,9 @@ module part_matcher
 
   // Differences are taken 48 LSB short of t - h, so a spacing of 2 + c cycles
   // shows as c in bits [8:5] with the error as bits [4:0] around 16. A difference
-  // outside 0 to 511 is beyond any tolerance of 15 or less. It is kept with bits
-  // [4:0] cleared, which reads as an error of 16, so nine bits do the work of
-  // the saturated ten.
+  // outside 0 to 511 is beyond any tolerance of 15 or less. Its bits [4:0] are
+  // cleared, which reads as an error of 16, so nine bits do the work of the
+  // saturated ten.
   localparam int SPAN_W = DIFF_W - 1;
   localparam logic [TS_W-1:0] SPACING_BIAS = TS_W'(48);
 
@@ -69,13 +69,16 @@ module part_matcher
   logic [DEPTH-2:0]             recent_fine;
   logic [DEPTH-2:0]             recent_any;
 
-  // Stage 1: differences to the history
-  logic [DEPTH-2:0][SPAN_W-1:0] difference;
+  // Stage 1: differences to the history and their points
+  // The photon's spacings are judged here, so that only their code field and
+  // points go on to the scoring stage and into the history.
+  logic [DEPTH-2:0][3:0]        difference_code;
+  logic [DEPTH-2:0]             difference_fine;
+  logic [DEPTH-2:0]             difference_any;
   // Only bits [13:3] go on, but the low bits borrow into them.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [TS_W-1:0]              offset_time;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [DEPTH-2:0][SPAN_W-1:0] difference_q;
   logic [TS_W-1:3]              offset_time_q;
   logic                         score_valid;
   logic                         score_window;
@@ -84,10 +87,13 @@ module part_matcher
   // subtract here has two operands.
   always_comb begin
     logic [TS_W-1:0] biased;
+    logic [4:0]      residue;
     for (int a = 0; a < DEPTH - 1; a++) begin
       biased = photon_time - entry_time[a];
-      difference[a][SPAN_W-1:5] = biased[SPAN_W-1:5];
-      difference[a][4:0] = (biased[TS_W-1:SPAN_W] == '0) ? biased[4:0] : 5'd0;
+      residue = (biased[TS_W-1:SPAN_W] == '0) ? biased[4:0] : 5'd0;
+      difference_code[a] = biased[SPAN_W-1:5];
+      difference_fine[a] = near(residue, tol_fine);
+      difference_any[a] = difference_fine[a] | near(residue, tol_coarse);
     end
   end
 
@@ -102,7 +108,9 @@ module part_matcher
   end
 
   always_ff @(posedge clk) begin
-    difference_q <= difference;
+    recent_code <= difference_code;
+    recent_fine <= difference_fine;
+    recent_any <= difference_any;
     offset_time_q <= offset_time[TS_W-1:3];
     score_window <= photon_window;
   end
@@ -139,13 +147,8 @@ module part_matcher
 
   // Points shared by all candidates
   // The points of the history's own pairs were found when their newer entry
-  // was scored here, so only the photon's spacings are judged now.
+  // was the photon, so no spacing is judged again here.
   always_comb begin
-    for (int a = 0; a < DEPTH - 1; a++) begin
-      recent_code[a] = difference_q[a][SPAN_W-1:5];
-      recent_fine[a] = near(difference_q[a][4:0], tol_fine);
-      recent_any[a] = recent_fine[a] | near(difference_q[a][4:0], tol_coarse);
-    end
     for (int newer = 0; newer < DEPTH - 1; newer++) begin
       for (int older = newer + 1; older < DEPTH; older++) begin
         pair_live[pair_index(newer, older)] = entry_usable[newer] & entry_usable[older]
