@@ -80,6 +80,7 @@ module hist_part (
   logic [CTX_EMIT-1:0][3:0]            context_c1;
   logic [CTX_EMIT-1:0][3:0]            context_c2;
   logic [CTX_EMIT-1:0][4:0]            context_spacing;
+  logic [CTX_EMIT-1:0][4:0]            owner_spacing;
   logic [CTX_EMIT-1:0]                 context_valid;
   logic [TS_W-1:0]                     delay_origin;
   logic                                input_idle;
@@ -106,6 +107,7 @@ module hist_part (
     .context_c1(context_c1),
     .context_c2(context_c2),
     .context_spacing(context_spacing),
+    .owner_spacing(owner_spacing),
     .context_valid(context_valid),
     .delay_origin(delay_origin),
     .input_idle(input_idle)
@@ -155,6 +157,7 @@ module hist_part (
       .candidate_c1(context_c1[i+4:i]),
       .candidate_c2(context_c2[i+4:i]),
       .candidate_spacing(context_spacing[i+4:i]),
+      .owner_spacing(owner_spacing[i+4:i]),
       .candidate_valid(context_valid[i+4:i]),
       .tol_fine(tol_fine),
       .tol_coarse(tol_coarse),

@@ -5,7 +5,8 @@
 // ctx_commit, which is the cycle in which the first photon of the new window
 // reaches the matcher's scoring stage, the only stage that reads them. The
 // delay origin, 32 (T0 + 4) + range_offset, changes one cycle earlier for the
-// difference stage.
+// difference stage, and a copy of each code's spacing sum one cycle later for
+// the owner stage.
 module part_input
   import hist_pkg::*;
 (
@@ -33,6 +34,7 @@ module part_input
   output logic [CTX_EMIT-1:0][3:0]            context_c1,
   output logic [CTX_EMIT-1:0][3:0]            context_c2,
   output logic [CTX_EMIT-1:0][4:0]            context_spacing,
+  output logic [CTX_EMIT-1:0][4:0]            owner_spacing,
   output logic [CTX_EMIT-1:0]                 context_valid,
   output logic [TS_W-1:0]                     delay_origin,
 
@@ -123,16 +125,20 @@ module part_input
   // Shot context
   logic                                commit_q;
   logic                                load_context;
+  logic                                load_owner;
   logic                                context_clk;
+  logic                                owner_clk;
   logic [TIMEBASE_W-1:0]               t0_q;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       commit_q <= 1'b0;
       load_context <= 1'b0;
+      load_owner <= 1'b0;
     end else begin
       commit_q <= ctx_commit;
       load_context <= commit_q;
+      load_owner <= load_context;
     end
   end
 
@@ -160,6 +166,17 @@ module part_input
       context_spacing[j] <= 5'(ctx_code[j][3:0]) + 5'(ctx_code[j][7:4]);
     end
     context_valid <= ctx_valid;
+  end
+
+  clock_gate u_owner_gate (
+    .clk(clk),
+    .enable(load_owner),
+    .test_enable(scan_en),
+    .gclk(owner_clk)
+  );
+
+  always_ff @(posedge owner_clk) begin
+    owner_spacing <= context_spacing;
   end
 
   // Photons outside a shot window never become hits, so only windowed ones

@@ -21,6 +21,7 @@ module part_matcher
   input  logic [4:0][3:0]                 candidate_c1,
   input  logic [4:0][3:0]                 candidate_c2,
   input  logic [4:0][4:0]                 candidate_spacing,
+  input  logic [4:0][4:0]                 owner_spacing,
   input  logic [4:0]                      candidate_valid,
 
   input  logic [3:0]                      tol_fine,
@@ -142,7 +143,7 @@ module part_matcher
   logic [CANDIDATES-1:0][TIMEBASE_W-1:0]  delay_high;
   logic [CANDIDATES-1:0][1:0]             score_q;
   logic [CANDIDATES-1:0]                  eligible_q;
-  logic [CANDIDATES-1:0][BIN_W-3:0]       bin_high_q;
+  logic [BIN_W-3:0]                       delay_base_q;
   logic [1:0]                             bin_low_q;
 
   // Points shared by all candidates
@@ -205,9 +206,7 @@ module part_matcher
 
   always_ff @(posedge clk) begin
     score_q <= score;
-    for (int k = 0; k < CANDIDATES; k++) begin
-      bin_high_q[k] <= delay_high[k][BIN_W-3:0];
-    end
+    delay_base_q <= offset_time_q[BIN_W+2:5];
     bin_low_q <= offset_time_q[4:3];
   end
 
@@ -254,9 +253,11 @@ module part_matcher
     end
   end
 
+  // Only the owner's bin is built, from its own spacing sum, which
+  // owner_spacing holds for this stage one cycle after the scoring stage's copy.
   always_ff @(posedge clk) begin
     hit_candidate_q <= winner;
-    hit_bin <= {bin_high_q[winner], bin_low_q};
+    hit_bin <= {delay_base_q - (BIN_W-2)'(owner_spacing[winner]), bin_low_q};
   end
 
   assign hit_owner = 4'(RECEIVER) + 4'(hit_candidate_q);
