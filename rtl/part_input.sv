@@ -134,12 +134,16 @@ module part_input
     if (!core_rst_n) begin
       commit_q <= 1'b0;
       load_context <= 1'b0;
-      load_owner <= 1'b0;
     end else begin
       commit_q <= ctx_commit;
       load_context <= commit_q;
-      load_owner <= load_context;
     end
+  end
+
+  // The owner stage's copy follows the scoring stage's by exactly one cycle,
+  // also when a reset cuts in between, so its load enable takes no reset.
+  always_ff @(posedge clk) begin
+    load_owner <= load_context;
   end
 
   // Delay origin
