@@ -1,9 +1,9 @@
 // Code matcher of one receiver. A photon is scored for five candidate emitters
 // (context indices RECEIVER to RECEIVER+4, the own emitter in the middle) in
-// three stages: differences to the history, spacing points with pair scores and
-// delays per candidate, and the owner. The differences and their distances from
-// the nominal spacing are shared by all candidates, so the only work per
-// candidate and difference is a 4-bit compare against the code.
+// three stages: differences to the history with their spacing points, pair
+// scores and delays per candidate, and the owner. The differences and their
+// points are shared by all candidates, so the only work per candidate and
+// difference is a 4-bit compare against the code.
 module part_matcher
   import hist_pkg::*;
 #(
@@ -20,13 +20,14 @@ module part_matcher
 
   input  logic [4:0][3:0]                 candidate_c1,
   input  logic [4:0][3:0]                 candidate_c2,
-  input  logic [4:0][TIMEBASE_W-1:0]      candidate_last_fire,
+  input  logic [4:0][4:0]                 candidate_spacing,
+  input  logic [4:0][4:0]                 owner_spacing,
   input  logic [4:0]                      candidate_valid,
 
   input  logic [3:0]                      tol_fine,
   input  logic [3:0]                      tol_coarse,
   input  logic [2:0]                      threshold,
-  input  logic [TS_W-1:0]                 range_offset,
+  input  logic [TS_W-1:0]                 delay_origin,
 
   output logic                            hit_valid,
   output logic [3:0]                      hit_owner,
@@ -40,9 +41,9 @@ module part_matcher
 
   // Differences are taken 48 LSB short of t - h, so a spacing of 2 + c cycles
   // shows as c in bits [8:5] with the error as bits [4:0] around 16. A difference
-  // outside 0 to 511 is beyond any tolerance of 15 or less. It is kept with bits
-  // [4:0] cleared, which reads as an error of 16, so nine bits do the work of
-  // the saturated ten.
+  // outside 0 to 511 is beyond any tolerance of 15 or less. Its bits [4:0] are
+  // cleared, which reads as an error of 16, so nine bits do the work of the
+  // saturated ten.
   localparam int SPAN_W = DIFF_W - 1;
   localparam logic [TS_W-1:0] SPACING_BIAS = TS_W'(48);
 
@@ -62,29 +63,42 @@ module part_matcher
 
   logic [DEPTH-2:0][TS_W-1:0]   entry_time;
   logic [DEPTH-1:0]             entry_usable;
-  logic [PAIRS-1:0][SPAN_W-1:0] pair_difference;
+  logic [PAIRS-1:0][3:0]        pair_code;
+  logic [PAIRS-1:0]             gap_fine;
+  logic [PAIRS-1:0]             gap_any;
+  logic [DEPTH-2:0][3:0]        recent_code;
+  logic [DEPTH-2:0]             recent_fine;
+  logic [DEPTH-2:0]             recent_any;
 
-  // Stage 1: differences to the history
-  logic [DEPTH-2:0][SPAN_W-1:0] difference;
+  // Stage 1: differences to the history and their points
+  // The photon's spacings are judged here, so that only their code field and
+  // points go on to the scoring stage and into the history.
+  logic [DEPTH-2:0][3:0]        difference_code;
+  logic [DEPTH-2:0]             difference_fine;
+  logic [DEPTH-2:0]             difference_any;
   // Only bits [13:3] go on, but the low bits borrow into them.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [TS_W-1:0]              offset_time;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [DEPTH-2:0][SPAN_W-1:0] difference_q;
   logic [TS_W-1:3]              offset_time_q;
   logic                         score_valid;
   logic                         score_window;
 
+  // The history keeps each time with the bias already added, so that the
+  // subtract here has two operands.
   always_comb begin
     logic [TS_W-1:0] biased;
+    logic [4:0]      residue;
     for (int a = 0; a < DEPTH - 1; a++) begin
-      biased = photon_time - entry_time[a] - SPACING_BIAS;
-      difference[a][SPAN_W-1:5] = biased[SPAN_W-1:5];
-      difference[a][4:0] = (biased[TS_W-1:SPAN_W] == '0) ? biased[4:0] : 5'd0;
+      biased = photon_time - entry_time[a];
+      residue = (biased[TS_W-1:SPAN_W] == '0) ? biased[4:0] : 5'd0;
+      difference_code[a] = biased[SPAN_W-1:5];
+      difference_fine[a] = near(residue, tol_fine);
+      difference_any[a] = difference_fine[a] | near(residue, tol_coarse);
     end
   end
 
-  assign offset_time = photon_time - range_offset;
+  assign offset_time = photon_time - delay_origin;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -95,7 +109,9 @@ module part_matcher
   end
 
   always_ff @(posedge clk) begin
-    difference_q <= difference;
+    recent_code <= difference_code;
+    recent_fine <= difference_fine;
+    recent_any <= difference_any;
     offset_time_q <= offset_time[TS_W-1:3];
     score_window <= photon_window;
   end
@@ -106,19 +122,19 @@ module part_matcher
     .scan_en(scan_en),
     .cycle_count(cycle_count),
     .time_write(photon_valid),
-    .new_time(photon_time),
+    .new_time(photon_time + SPACING_BIAS),
     .pair_write(score_valid),
-    .new_difference(difference_q),
+    .new_code(recent_code),
+    .new_fine(recent_fine),
+    .new_any(recent_any),
     .entry_time(entry_time),
     .entry_usable(entry_usable),
-    .pair_difference(pair_difference)
+    .pair_code(pair_code),
+    .pair_fine(gap_fine),
+    .pair_any(gap_any)
   );
 
   // Stage 2: spacing points, pair scores and delays
-  logic [DEPTH-2:0]                       recent_fine;
-  logic [DEPTH-2:0]                       recent_any;
-  logic [PAIRS-1:0]                       gap_fine;
-  logic [PAIRS-1:0]                       gap_any;
   logic [PAIRS-1:0]                       pair_live;
   logic [PAIRS-1:0]                       pair_three;
   logic [PAIRS-1:0]                       pair_four;
@@ -127,19 +143,13 @@ module part_matcher
   logic [CANDIDATES-1:0][TIMEBASE_W-1:0]  delay_high;
   logic [CANDIDATES-1:0][1:0]             score_q;
   logic [CANDIDATES-1:0]                  eligible_q;
-  logic [CANDIDATES-1:0][BIN_W-3:0]       bin_high_q;
+  logic [BIN_W-3:0]                       delay_base_q;
   logic [1:0]                             bin_low_q;
 
   // Points shared by all candidates
+  // The points of the history's own pairs were found when their newer entry
+  // was the photon, so no spacing is judged again here.
   always_comb begin
-    for (int a = 0; a < DEPTH - 1; a++) begin
-      recent_fine[a] = near(difference_q[a][4:0], tol_fine);
-      recent_any[a] = recent_fine[a] | near(difference_q[a][4:0], tol_coarse);
-    end
-    for (int p = 0; p < PAIRS; p++) begin
-      gap_fine[p] = near(pair_difference[p][4:0], tol_fine);
-      gap_any[p] = gap_fine[p] | near(pair_difference[p][4:0], tol_coarse);
-    end
     for (int newer = 0; newer < DEPTH - 1; newer++) begin
       for (int older = newer + 1; older < DEPTH; older++) begin
         pair_live[pair_index(newer, older)] = entry_usable[newer] & entry_usable[older]
@@ -161,7 +171,7 @@ module part_matcher
     logic             four;
     for (int k = 0; k < CANDIDATES; k++) begin
       for (int a = 0; a < DEPTH - 1; a++) begin
-        recent_hit[a] = difference_q[a][SPAN_W-1:5] == candidate_c2[k];
+        recent_hit[a] = recent_code[a] == candidate_c2[k];
       end
       two = 1'b0;
       three = 1'b0;
@@ -169,7 +179,7 @@ module part_matcher
       for (int newer = 0; newer < DEPTH - 1; newer++) begin
         for (int older = newer + 1; older < DEPTH; older++) begin
           both = pair_live[pair_index(newer, older)] & recent_hit[newer]
-                 & (pair_difference[pair_index(newer, older)][SPAN_W-1:5] == candidate_c1[k]);
+                 & (pair_code[pair_index(newer, older)] == candidate_c1[k]);
           two = two | both;
           three = three | (both & pair_three[pair_index(newer, older)]);
           four = four | (both & pair_four[pair_index(newer, older)]);
@@ -181,7 +191,7 @@ module part_matcher
 
   // Delay below 4096 LSB, counted from the third fire
   for (genvar k = 0; k < CANDIDATES; k++) begin : g_delay
-    assign delay_high[k] = offset_time_q[TS_W-1:5] - candidate_last_fire[k];
+    assign delay_high[k] = offset_time_q[TS_W-1:5] - TIMEBASE_W'(candidate_spacing[k]);
     assign eligible[k] = score_valid & score_window & candidate_valid[k]
                          & (delay_high[k] < TIMEBASE_W'(RANGE_LIMIT / 32));
   end
@@ -196,9 +206,7 @@ module part_matcher
 
   always_ff @(posedge clk) begin
     score_q <= score;
-    for (int k = 0; k < CANDIDATES; k++) begin
-      bin_high_q[k] <= delay_high[k][BIN_W-3:0];
-    end
+    delay_base_q <= offset_time_q[BIN_W+2:5];
     bin_low_q <= offset_time_q[4:3];
   end
 
@@ -245,9 +253,11 @@ module part_matcher
     end
   end
 
+  // Only the owner's bin is built, from its own spacing sum, which
+  // owner_spacing holds for this stage one cycle after the scoring stage's copy.
   always_ff @(posedge clk) begin
     hit_candidate_q <= winner;
-    hit_bin <= {bin_high_q[winner], bin_low_q};
+    hit_bin <= {delay_base_q - (BIN_W-2)'(owner_spacing[winner]), bin_low_q};
   end
 
   assign hit_owner = 4'(RECEIVER) + 4'(hit_candidate_q);
