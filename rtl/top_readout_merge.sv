@@ -32,9 +32,25 @@ module top_readout_merge
   logic        in_last;
   logic [1:0]  select_next;
 
+  // Partitions 0 and 3 share the south end of the spine, so their streams
+  // are chosen between there first and only one bus climbs to the north end.
+  // The keep holds that first choice as its own net, because synthesis
+  // otherwise pairs partitions 0 and 1 in one gate and both buses climb.
+  (* keep *) logic [63:0] south_data;
+  (* keep *) logic        south_last;
+  logic [63:0] north_data;
+  logic        north_last;
+  logic        north_select;
+
+  assign south_data = select_q[1] ? ro_data[3] : ro_data[0];
+  assign south_last = select_q[1] ? ro_last[3] : ro_last[0];
+  assign north_data = select_q[1] ? ro_data[2] : ro_data[1];
+  assign north_last = select_q[1] ? ro_last[2] : ro_last[1];
+  assign north_select = select_q[0] ^ select_q[1];
+
   assign in_valid = |(ro_valid & ro_ready);
-  assign in_data = ro_data[select_q];
-  assign in_part_last = ro_last[select_q];
+  assign in_data = north_select ? north_data : south_data;
+  assign in_part_last = north_select ? north_last : south_last;
   assign in_last = in_part_last & (select_q == 2'(NUM_PART - 1));
   assign select_next = select_q + 2'(in_valid & in_part_last);
 

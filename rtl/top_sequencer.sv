@@ -317,9 +317,11 @@ module top_sequencer
   end
 
   // shot context
-  // The time base is T0 + 1 in the cycle that loads the context.
+  // The time base is T0 + 1 in the cycle that loads the context. Each
+  // partition has its own context flops, loaded from the shot code bytes
+  // beside its code table SRAM, so that only the two neighbour bytes on
+  // each side run to another SRAM's column.
   logic                  commit_q;
-  logic [NUM_EMIT*8-1:0] context_q;
   logic [TIMEBASE_W-1:0] context_t0_q;
   logic                  commit_next;
 
@@ -328,12 +330,10 @@ module top_sequencer
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       commit_q <= 1'b0;
-      context_q <= '0;
       context_t0_q <= '0;
     end else begin
       commit_q <= commit_next;
       if (commit_next) begin
-        context_q <= shot_code_q;
         context_t0_q <= timebase_q - 1'b1;
       end
     end
@@ -344,7 +344,17 @@ module top_sequencer
     for (genvar slot = 0; slot < CTX_EMIT; slot++) begin : g_slot
       localparam int EMITTER = part * RX_PER_PART - 2 + slot;
       if (EMITTER >= 0 && EMITTER < NUM_EMIT) begin : g_present
-        assign ctx_code[part][slot*8 +: 8] = context_q[EMITTER*8 +: 8];
+        logic [7:0] context_q;
+
+        always_ff @(posedge clk) begin
+          if (!rst_sync_n) begin
+            context_q <= '0;
+          end else if (commit_next) begin
+            context_q <= shot_code_q[EMITTER*8 +: 8];
+          end
+        end
+
+        assign ctx_code[part][slot*8 +: 8] = context_q;
         assign ctx_valid[part][slot] = 1'b1;
       end else begin : g_absent
         assign ctx_code[part][slot*8 +: 8] = '0;
