@@ -230,9 +230,12 @@ picture: build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).odb scripts/layout_picture.tcl
 		|| { tail -20 build/$(LEVEL)/picture.log; exit 1; }
 
 # Wires across the spine, by what they join, at a height of CUT um
+# The count goes by pin positions, so it also runs on a placed or globally
+# routed layout (CROSSINGS_STEP=global_route).
 CUT ?= 900
+CROSSINGS_STEP ?= $(LAST_STEP_hist_top)
 
-spine-crossings: build/hist_top/$(LAST_STEP_hist_top).odb scripts/spine_crossings.tcl
+spine-crossings: build/hist_top/$(CROSSINGS_STEP).odb scripts/spine_crossings.tcl
 	env DATABASE=$< CUT=$(CUT) $(LAYOUT_SESSION) scripts/spine_crossings.tcl 2>&1 | grep -v '^\[\|generated-by'
 
 # Floorplan and scan targets
