@@ -231,6 +231,18 @@ way, from the requirements and the plan alone, with the layout's figures.
      - Judge floorplans over three seeds each at the legal TopMetal1
        setting, with the worst path group named.
      - open: a seed table in ``runs/``
+   * - j
+     - To narrow the spine, each partition gets its own context flops
+       beside its code SRAM, and the readout merge chooses between
+       partitions 0 and 3 at the south end. A synthesis that drops the
+       ``keep`` on that first choice pairs partitions 0 and 1 again and
+       puts both south buses back on the spine, with no failing test.
+     - moderate
+     - None in the RTL beyond the ``keep``. The south readout cells are
+       checked in the placed layout, and the 64 extra context flops are
+       counted in the top's cell area.
+     - ``runs/spine_attempt.rst``; all twelve testbench runs, including
+       ``test=readout`` and ``test=backpressure``
 
 The review checked and held the TDC input budget with capture flops up to
 420 um from their pins (at least 2 ns left), the code SRAM read captured at

@@ -159,3 +159,13 @@ the standard-cell area with scan flops, SRAMs excluded.
      - 
      - 0 at both levels
      - 352,315 (top's own)
+   * - `narrower spine <spine_attempt.rst>`_
+     - ade958e
+     - hist_top
+     - global route at spines of 555.36, 504.96 and 454.56 um
+     - +0.89 / +0.58 / +0.21
+     - 0
+     - -0.47 / -0.52 / -0.53 (ideal clocks)
+     - 7 / 103 / 2,507
+     - not run
+     - 301,867 (top's own)

@@ -43,3 +43,8 @@ needs the code table's read data and contexts kept beside their memories
 (``runs/top_route.rst``), and about 12% less partition cell area. Both stay
 open in ``signoff/pending`` as ``floorplan/hist_top/outline`` and
 ``floorplan/hist_top/utilization``.
+
+The first change after the freeze moved the shot contexts and the readout
+of partitions 0 and 3 off the spine's cut, for this outline row
+(``runs/spine_attempt.rst``). It brought the narrowest spine that routes
+globally to 504.96 um, so the outline stays open.
