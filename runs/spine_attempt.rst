@@ -181,3 +181,7 @@ ideal clocks before repair. The per-group counts were taken on
 global-route databases, where the later repair buffers are missing, so
 they are not directly comparable with the 914 nets of the routed top.
 The equivalence check and the whole sign-off were not run on the new RTL.
+The sign-off's design check passed. Of ``make model``, the readout model
+passed (332 states) and the bank pipeline model was stopped by its
+300-second limit at about 1.2 million states on 4 threads, so it counts as
+failed here. That model covers the partition only.
