@@ -231,6 +231,18 @@ way, from the requirements and the plan alone, with the layout's figures.
      - Judge floorplans over three seeds each at the legal TopMetal1
        setting, with the worst path group named.
      - open: a seed table in ``runs/``
+   * - j
+     - To narrow the spine, each partition gets its own context flops
+       beside its code SRAM, and the readout merge chooses between
+       partitions 0 and 3 at the south end. A synthesis that drops the
+       ``keep`` on that first choice pairs partitions 0 and 1 again and
+       puts both south buses back on the spine, with no failing test.
+     - moderate
+     - None in the RTL beyond the ``keep``. The south readout cells are
+       checked in the placed layout, and the 64 extra context flops are
+       counted in the top's cell area.
+     - ``runs/spine_attempt.rst``; all twelve testbench runs, including
+       ``test=readout`` and ``test=backpressure``
 
 The review checked and held the TDC input budget with capture flops up to
 420 um from their pins (at least 2 ns left), the code SRAM read captured at
@@ -254,7 +266,7 @@ in ``runs/test_mode_timing.rst``.
      - severity
      - fix
      - covered by
-   * - j
+   * - k
      - In shift the tester drives core_clk and apb_pclk from one 50 MHz
        clock, but shift kept the asynchronous bound and the hold false path
        between them. No hold check reached the hops between pclk and core_clk
@@ -268,7 +280,7 @@ in ``runs/test_mode_timing.rst``.
        misses.
      - open: ``--only timing`` on the next top layout, shift hold at every
        corner
-   * - k
+   * - l
      - The partition's Liberty was written with test_mode and scan_en held
        at 0, and the top times shift, capture and mbist with it.
      - minor
@@ -278,7 +290,7 @@ in ``runs/test_mode_timing.rst``.
        before and after. The new views add scan_en's setup and hold arcs.
      - ``--only timing`` on the top with the rebuilt views, flat timing as
        the cross-check
-   * - l
+   * - m
      - Flat timing read hold at the TDC capture flops 90 ps lower than
        sign-off on the same path (0.003 against 0.093 ns at the fast
        corner). In the flat netlist the ports' reference counted the
