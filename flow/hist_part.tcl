@@ -23,8 +23,8 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # floorplan
 # The width is two bank SRAMs side by side and the margins. The height is
 # the two SRAM strips plus a logic band sized for 63% utilization.
-set die_width 1410.24
-set die_height 1065.96
+set die_width 1386.24
+set die_height 990.36
 set core_margin {3.78 3.78 4.80 4.80}
 set core_utilization 63.0
 
