@@ -237,3 +237,67 @@ The review checked and held the TDC input budget with capture flops up to
 its pins (1.6 ns left), paths of up to 2.1 mm between the two pairs (at most
 4.0 ns), the north end's pins under the pair (22% of its tracks), the 0.11 mW
 of code-table reads and the clock trunk lengths to the partition pins.
+
+Partition storage at depth 5
+----------------------------
+
+The outline needs about 12% less partition cell area (``floorplan/hist_top/outline``
+in the pending list), so storage that the function does not need was taken
+out of the matchers and the input stage, at ``HISTORY_DEPTH`` 5. These changes
+go to the same review, from the requirements, the plan and the changed
+specification. Its findings are still to be added. The figures are in
+``runs/partition_area.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - s1
+     - to be added by the review
+     -
+     - The history keeps each pair's code field and its fine and coarse
+       points, judged when the newer entry was scored, in place of the
+       9-bit difference. A MATCH write reaches older pairs up to 64 cycles
+       later.
+     - ``test=long_period`` (pair sweeps at both tolerance edges),
+       ``test=workload``, both levels' bench runs
+   * - s2
+     - to be added by the review
+     -
+     - History times are kept with the spacing bias of 48 LSB added, so the
+       difference stage subtracts two operands. The result is the same bit
+       for bit.
+     - both levels' bench runs
+   * - s3
+     - to be added by the review
+     -
+     - The input stage registers T0 at ``ctx_commit`` and one delay origin,
+       32 (T0 + 4) + range_offset, which the difference stage subtracts,
+       and the context keeps c1 + c2 in 5 bits. A RANGE_OFFSET write
+       reaches the matchers a cycle later.
+     - ``test=range_edges``, ``test=long_period``, both levels' bench runs
+   * - s4
+     - to be added by the review
+     -
+     - The difference stage judges the photon's spacings against the
+       tolerances and registers code fields and points (6 bits) in place of
+       9-bit differences.
+     - ``test=long_period``, both levels' bench runs, the synthesis timing
+       estimate
+   * - s5
+     - to be added by the review
+     -
+     - The owner stage builds only the owner's bin, from the common delay
+       bits and a copy of the spacing sums loaded one cycle after the
+       scoring stage's copy, whose load enable takes no reset so that the
+       two copies stay one cycle apart through a core reset. The scoring
+       stage keeps its five delays for the range check.
+     - ``test=range_edges`` (a triple in the last cycle of a 192-cycle shot
+       and one in the first cycle of the next) and ``test=readout``, which
+       both fail when the owner stage reads the scoring stage's copy, both
+       levels' bench runs, the synthesis timing estimate

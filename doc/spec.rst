@@ -194,8 +194,16 @@ difference, and a matcher judges only its photon's H-1 spacings against the
 tolerances in each cycle. Datapaths are
 kept to the widths the function needs and pipeline flops to the stages that
 timing needs, because scan flops (63.5 um2) dominate the area. No matcher
-stage holds more than one subtract and one compare level, or one 5-way
-select.
+stage holds more than one subtract followed by one compare level, or one
+5-way select followed by a 7-bit subtract.
+
+The five delays share their upper bits, t - 32 (T0 + 4) - range_offset, which
+the difference stage forms once per photon from a delay origin that the input
+stage keeps for the partition. Each candidate then subtracts 32 (c1 + c2), and
+the scoring stage needs only the range check from it. The owner stage builds
+the owner's bin alone, from a second copy of the spacing sums c1 + c2 that is
+loaded one cycle after the scoring stage's copy, so a photon still in the
+owner stage when a new shot's context is loaded keeps its own shot's codes.
 
 Crossing lanes
 ~~~~~~~~~~~~~~

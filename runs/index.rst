@@ -159,3 +159,13 @@ the standard-cell area with scan flops, SRAMs excluded.
      - 
      - 0 at both levels
      - 352,315 (top's own)
+   * - `partition area <partition_area.rst>`_
+     - 2762a9d
+     - hist_part
+     - synthesis
+     - 0.02 (estimate)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 456,400
