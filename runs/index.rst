@@ -160,12 +160,12 @@ the standard-cell area with scan flops, SRAMs excluded.
      - 0 at both levels
      - 352,315 (top's own)
    * - `partition area <partition_area.rst>`_
-     - 2762a9d
+     - 369da6d
      - hist_part
-     - synthesis
-     - 0.02 (estimate)
+     - finish at the old outline
+     - +0.41
      - 0
-     - not timed
-     - not run
-     - not run
-     - 456,400
+     - +0.10
+     - not recorded
+     - 0
+     - 456,418 (synthesis)
