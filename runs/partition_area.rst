@@ -97,9 +97,9 @@ Storage taken out
 -----------------
 
 Five changes and one follow-up went in, each on its own commit and each
-synthesized flat with ``make synth`` as the level's own flow does. The partition's ports keep
-their cycle behaviour, but for settings written during a step, where the
-interface lets a photon see either value.
+synthesized flat with ``make synth`` as the level's own flow does. The
+partition's ports keep their cycle behaviour, except after a settings write
+during a step, where the interface lets a photon see either value.
 
 #. 6809631: the history keeps each pair's 4-bit code field and its two
    points in place of the 9-bit difference, because the points were already
@@ -302,8 +302,8 @@ error in 332 states), and ``model/test_hist_model.py`` passed 22 of 22
 cases. Neither reads the RTL.
 
 The partition was also taken through placement, clock tree, routing and
-finish on e64c810 and on 369da6d, at the unchanged outline of 1,410.24 x 1,065.96 um
-(``make LEVEL=hist_part finish``). Every step's checks passed, the router
+finish on e64c810 and on 369da6d, at the unchanged outline of
+1,410.24 x 1,065.96 um (``make LEVEL=hist_part finish``). Every step's checks passed, the router
 left no DRC violation and no antenna violation, and every mode met setup and
 hold at the flow's own extraction (slack in ns):
 
@@ -327,7 +327,8 @@ hold at the flow's own extraction (slack in ns):
      - +0.10
 
 The worst path into each matcher stage after routing, at the slow corner in
-func mode, read from the routed databases with the flow's own extraction:
+func mode, came from a short timing session on each routed database with the
+flow's own extraction (the session is not kept in the repository):
 
 .. list-table::
    :header-rows: 1
