@@ -194,8 +194,8 @@ difference, and a matcher judges only its photon's H-1 spacings against the
 tolerances in each cycle. Datapaths are
 kept to the widths the function needs and pipeline flops to the stages that
 timing needs, because scan flops (63.5 um2) dominate the area. No matcher
-stage holds more than one subtract followed by one compare level, or one
-5-way select followed by a 7-bit subtract.
+stage holds more than one subtract followed by its range test and one
+compare level, or one 5-way select followed by a 7-bit subtract.
 
 The five delays share their upper bits, t - 32 (T0 + 4) - range_offset, which
 the difference stage forms once per photon from a delay origin that the input
