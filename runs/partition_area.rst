@@ -299,7 +299,11 @@ The bank pipeline and the readout did not change. The Murphi models were
 run once on 369da6d with ``make model THREADS=4`` (bank pipeline: no error
 in 1,315,971 states in 289 s, close to its five-minute limit; readout: no
 error in 332 states), and ``model/test_hist_model.py`` passed 22 of 22
-cases. Neither reads the RTL.
+cases. Neither reads the RTL. The four-state simulation of the RTL through
+the resets (``make four-state``) passed on 369da6d, with ``load_owner``
+now without a reset::
+
+    FOUR STATE PASS: 12 outputs known through 6 resets, 52675 samples to 13167.1 ns, 4 epoch pulses
 
 The partition was also taken through placement, clock tree, routing and
 finish on e64c810 and on 369da6d, at the unchanged outline of
