@@ -179,3 +179,13 @@ the standard-cell area with scan flops, SRAMs excluded.
      - 7 / 103 / 2,507
      - not run
      - 301,867 (top's own)
+   * - `partition area <partition_area.rst>`_
+     - 369da6d
+     - hist_part
+     - finish at the old outline
+     - +0.41
+     - 0
+     - +0.10
+     - not recorded
+     - 0
+     - 456,418 (synthesis)
