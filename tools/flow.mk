@@ -100,5 +100,10 @@ endef
 # Netlist simulation in four states, with the kit's cell models and no timing
 SIMULATE_NETLIST = poppy sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --cache build/poppy
 
+# Every flop and memory word of module $1 drawn at random with seed $2, instead
+# of X. The simulator runs that part in two states at a far slower pace, and
+# without its delays, which a zero-delay run does not use anyway.
+random_start = --two-state=random:$2 --two-state-module $1 --two-state-untimed
+
 # OpenROAD Tcl script of the project's own, in a session of the router
 LAYOUT_SESSION = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
