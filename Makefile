@@ -27,7 +27,7 @@ endef
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan place cts route finish views handoff early bench model check-floorplan equivalence chain-map scan-shift \
-	scan-shift-case four-state four-state-case run-record-case flat-timing flat-timing-case global_route picture spine-crossings strict-antenna strict-antenna-case signoff ci ci-steps clean
+	scan-shift-case four-state four-state-case netlist-sim netlist-sim-case run-record-case flat-timing flat-timing-case global_route picture spine-crossings strict-antenna strict-antenna-case signoff ci ci-steps clean
 
 # Design files, from each level's design description
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$2))' $1)
@@ -396,6 +396,57 @@ four-state-case:
 		|| { echo "readout valid without reset: '$$line' not reported"; exit 1; }; done < $(FOUR_STATE_CASE).expected
 	@echo "readout valid without reset: caught"
 
+# Simulation of the whole final netlist
+# The top's final netlist runs with the partition's, not its RTL, and with the
+# SRAM models, driven only at the pins of hist_top. NETLIST_BUILD may name
+# another build folder, and NETLIST_START=random draws every flop and SRAM
+# word at random instead of starting from X. The partition's GDS must be the
+# one that the top's last step took in, so both netlists come from one build.
+NETLIST_BUILD ?= build
+NETLIST_START ?= x
+NETLIST_SEED ?= 1
+NETLIST_RUNS ?= bist_tap bist_faults bist_apb tap
+NETLIST_SIM_TIMEOUT ?= 3600
+NETLIST_FILES := $(NETLIST_BUILD)/hist_part/$(LAST_STEP_hist_part).v $(NETLIST_BUILD)/hist_top/$(LAST_STEP_hist_top).v
+NETLIST_DEPS := $(NETLIST_BUILD)/hist_part/$(LAST_STEP_hist_part).odb $(NETLIST_BUILD)/hist_top/$(LAST_STEP_hist_top).odb
+NETLIST_BENCH := tests/netlist_sim/files.f tests/netlist_sim/netlist_tb.sv tb/hist_ref_pkg.sv $(wildcard tb/models/*.sv)
+NETLIST_CASE := tests/cases/netlist_sim/planted_faults
+# The SRAM models plant their faults only in a run that names the bist_tap test.
+NETLIST_ARGS_bist_faults := +test=bist_tap
+NETLIST_ARGS_random := +start=random $(call random_start,$(TOP_hist_top),$(NETLIST_SEED))
+NETLIST_ARGS_x := +start=x
+
+# $1 run, $2 start, $3 log, $4 more arguments
+define simulate_netlist
+timeout $(NETLIST_SIM_TIMEOUT) $(SIMULATE_NETLIST) -f tests/netlist_sim/files.f $(NETLIST_FILES) --top netlist_tb \
+	+run=$1 $(NETLIST_ARGS_$2) $4 > $3 2>&1
+endef
+
+build/netlist_sim/inputs.stamp: $(NETLIST_DEPS) FORCE
+	@test "$$(sha256sum < $(NETLIST_BUILD)/hist_part/final.gds | cut -d' ' -f1)" \
+		= "$$(awk '$$2 == "build/hist_part/final.gds" {print $$1}' $(NETLIST_BUILD)/hist_top/finish.stamp)" \
+		|| { echo "$(NETLIST_BUILD): the top was finished with another partition layout"; exit 1; }
+	$(call stamp,$(NETLIST_FILES) $(NETLIST_BENCH),$(NETLIST_BUILD))
+
+build/netlist_sim/%.pass: build/netlist_sim/inputs.stamp
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	$(call simulate_netlist,$(*F),$(*D),build/netlist_sim/$*.log,$(NETLIST_ARGS_$(*F))); status=$$?; \
+	echo "netlist sim $*: $$(( $$(date +%s) - start )) s"; \
+	grep -h '^FIGURE\|NETLIST SIM' build/netlist_sim/$*.log; \
+	[ $$status -eq 0 ] && grep -q '^NETLIST SIM PASS' build/netlist_sim/$*.log
+	@touch $@
+
+netlist-sim: $(foreach run,$(NETLIST_RUNS),build/netlist_sim/$(NETLIST_START)/$(run).pass)
+
+# The clean run's checks must fail on the macros with planted faults.
+netlist-sim-case: build/netlist_sim/inputs.stamp
+	@mkdir -p build/netlist_sim/case
+	! $(call simulate_netlist,bist_tap,$(NETLIST_START),build/netlist_sim/case/planted_faults.log,$$(cat $(NETLIST_CASE).args))
+	@while read -r line; do grep -qF "$$line" build/netlist_sim/case/planted_faults.log \
+		|| { echo "planted faults: '$$line' not reported"; exit 1; }; done < $(NETLIST_CASE).expected
+	@echo "planted faults: caught"
+
 # Flat timing across the levels
 # Each corner is timed in a session of its own. Until a level has its SPEF,
 # FLAT_ESTIMATE=1 lets the placement estimate stand in, and the result says so.
@@ -500,4 +551,4 @@ ci-four-state-case:
 ci-synth-hist_top: ci-views-hist_part
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/ci build/model build/signoff_ci build/signoff_early build/signoff_bench build/chain_map build/scan_shift build/four_state build/flat_timing
+	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/ci build/model build/signoff_ci build/signoff_early build/signoff_bench build/chain_map build/scan_shift build/four_state build/netlist_sim build/flat_timing
