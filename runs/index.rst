@@ -159,3 +159,13 @@ the standard-cell area with scan flops, SRAMs excluded.
      - 
      - 0 at both levels
      - 352,315 (top's own)
+   * - `whole-netlist simulation <netlist_sim.rst>`_
+     - 7197ac4 netlists, bench 3d8521a
+     - both
+     - final netlists simulated together; PASS from a random state, FAIL from X
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -1,0 +1,87 @@
+Whole final netlist in simulation
+=================================
+
+Until now no run simulated the whole final netlist. Sign-off's gate-level runs
+take the partitions as RTL under the top's netlist, and the scan shift and
+four-state runs check neither BIST nor the TAP's registers. ``make
+netlist-sim`` (bench commit 3d8521a) puts the top's final netlist together
+with the partition's final netlist in all four instances and the SRAM models,
+and drives it at the pins of ``hist_top`` only.
+
+The netlists are those of the CI build of commit 7197ac4, taken with
+``NETLIST_BUILD`` from that build's folder. Nothing in ``rtl/``,
+``constraints/`` or ``flow/`` has changed since. The partition's GDS in that
+build is the one recorded in the top's finish stamp, so both netlists come
+from one build. The runs are zero-delay with the kit's cell models, because
+timing is signed off by static analysis, and every run used 4 threads.
+
+Results
+-------
+
+=================  ===============  ==================  ===========  ========
+run                start            result              core cycles  run time
+=================  ===============  ==================  ===========  ========
+``bist_tap``       X                FAIL, 3 errors      14,701       4 s
+``bist_faults``    X                FAIL, 3 errors      14,701       3 s
+``bist_apb``       X                FAIL, 2 errors      18,116       4 s
+``tap``            X                FAIL, 4 errors      25,407       4 s
+``bist_tap``       random, seed 1   PASS                14,701       195 s
+``bist_faults``    random, seed 1   PASS                14,701       186 s
+``bist_apb``       random, seed 1   PASS                18,116       218 s
+``tap``            random, seed 1   PASS                25,407       401 s
+planted faults     X                caught              14,701       4 s
+=================  ===============  ==================  ===========  ========
+
+BIST launched from the TAP took 10,331 core cycles from the tck edge that
+enters Update-DR to the poll that saw done (``FIGURE bist_tap_cycles 10331``),
+against a limit of 15,000. The RTL bench measures 10,314 on its own bench,
+whose poll falls at a different tck edge. From APB, the launch's write to the
+read that saw BIST_DONE took 10,284 cycles. With planted faults, macros 0, 1,
+2, 14, 17 and 18 reported their fail flags and first failing addresses (0x0AA,
+0x155, 0x063, 0x1A5, 0x064 and 0x03C) through the TAP and APB, and the other
+14 passed.
+
+The random start draws every flop and SRAM word of ``hist_top`` once. The
+simulator then runs the design in two states, about 50 times slower than from
+X. A run with ``+start=random`` but no random draw failed at once (``outputs
+unknown before any reset in a run from a random state``), and a build folder
+whose top stamp names another partition GDS was refused before any run.
+
+The four runs from X and the planted-fault case take about 20 s together,
+which fits CI's remaining 15 minutes. The four runs from a random state take
+16 m 42 s in a row and do not fit. ``bist_tap`` alone from a random state
+(195 s) would.
+
+Runs from X
+-----------
+
+Every check that goes through APB passes from X, and so do IDCODE, BYPASS,
+the IR capture and the TAP resets. Every read of MBIST_STATUS fails:
+
+::
+
+   ERROR at 15432.1 ns: before the launch: MBIST_STATUS has unknown bits, xxxx...
+   ERROR at 17082.1 ns: MBIST_STATUS done and busy xx in poll 1, done read over APB instead
+   ERROR at 106982.1 ns: after the run: MBIST_STATUS has unknown bits, xxxx...
+
+The status view that the TAP captures is guarded by a handshake between
+``view_state_q`` in ``top_regs`` and the TAP's synchronized valid flag. The
+state flop has no reset, and a core reset closes the view only when the state
+is not VIEW_RAISED, which is unknown from X. So the loop never leaves X in a
+four-state run, and the TAP captures an unknown status. In silicon any
+power-up state leads to a closed view within a few cycles, and the runs from a
+random state pass. The same bench on the RTL from X reads busy alone forever,
+so the RTL has the same hole. The fix belongs in the RTL (a reset that
+settles the view state, without cutting short a valid that the TAP may have
+half taken). Until then the four runs from X stay listed in
+``signoff/pending``.
+
+Not covered
+-----------
+
+* Timing. The runs are zero-delay and take no SDF.
+* Function beyond BIST, the TAP and the APB registers that they use. Photons,
+  matching and histograms are left to the RTL bench and sign-off's gate-level
+  runs.
+* Scan and test mode, which ``scan-shift`` covers.
+* Other random seeds than 1, and a core reset during BIST on the netlist.
