@@ -189,3 +189,13 @@ the standard-cell area with scan flops, SRAMs excluded.
      - not recorded
      - 0
      - 456,418 (synthesis)
+   * - `whole-netlist simulation <netlist_sim.rst>`_
+     - 7197ac4 netlists, bench 3d8521a
+     - both
+     - final netlists simulated together; PASS from a random state, FAIL from X
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
