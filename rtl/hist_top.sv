@@ -168,8 +168,9 @@ module hist_top (
   logic [3:0]                                cbist_wen;
   logic [3:0]                                cbist_ren;
   logic [7:0]                                cbist_addr;
-  logic                                      cbist_data;
-  logic [3:0][63:0]                          code_dout_q;
+  logic [3:0]                                cbist_data;
+  logic [3:0]                                code_ones_q;
+  logic [3:0]                                code_zeros_q;
 
   // TDC capture
   top_tdc_capture u_capture (
@@ -241,7 +242,8 @@ module hist_top (
     .cbist_ren(cbist_ren),
     .cbist_addr(cbist_addr),
     .cbist_data(cbist_data),
-    .code_dout_q(code_dout_q)
+    .code_ones_q(code_ones_q),
+    .code_zeros_q(code_zeros_q)
   );
 
   // Crossing registers
@@ -385,7 +387,8 @@ module hist_top (
     .cbist_ren(cbist_ren),
     .cbist_addr(cbist_addr),
     .cbist_data(cbist_data),
-    .code_dout_q(code_dout_q)
+    .code_ones_q(code_ones_q),
+    .code_zeros_q(code_zeros_q)
   );
 
   // Partitions

@@ -34,8 +34,9 @@ module top_mbist
   output logic [3:0]                    cbist_wen,
   output logic [3:0]                    cbist_ren,
   output logic [7:0]                    cbist_addr,
-  output logic                          cbist_data,
-  input  logic [3:0][63:0]              code_dout_q
+  output logic [3:0]                    cbist_data,
+  input  logic [3:0]                    code_ones_q,
+  input  logic [3:0]                    code_zeros_q
 );
 
   // Run phases
@@ -173,6 +174,10 @@ module top_mbist
   logic       ren_q;
   logic [8:0] addr_q;
   logic       data_q;
+  // Each code table macro has its own copy of the data flop, because one flop
+  // driving all 256 BIST_DIN pins along the columns needed a buffer chain
+  // longer than the cycle.
+  logic [3:0] code_data_q;
   logic       clear_q;
   logic       end_q;
   logic       busy_q;
@@ -223,36 +228,47 @@ module top_mbist
       port_out_q <= port_q;
       addr_q <= op_addr;
       data_q <= op_data;
+      code_data_q <= {4{op_data}};
     end
   end
 
   // code table compare
-  // code_dout_q is the flop on DOUT, two cycles after the op at the pins.
+  // The code table's flags are three cycles after the op at the pins.
   logic            check_first_q;
   logic            check_second_q;
+  logic            check_third_q;
   logic            expect_first_q;
   logic            expect_second_q;
+  logic            expect_third_q;
   logic [7:0]      where_first_q;
   logic [7:0]      where_second_q;
+  logic [7:0]      where_third_q;
   logic [3:0]      code_fail_q;
   logic [3:0][7:0] code_address_q;
+  logic [3:0]      code_mismatch;
 
   always_ff @(posedge core_clk) begin
     if (!rst_sync_n) begin
       check_first_q <= 1'b0;
       check_second_q <= 1'b0;
+      check_third_q <= 1'b0;
     end else begin
       check_first_q <= code_men_q && ren_q;
       check_second_q <= check_first_q;
+      check_third_q <= check_second_q;
     end
   end
 
   always_ff @(posedge core_clk) begin
     expect_first_q <= data_q;
     expect_second_q <= expect_first_q;
+    expect_third_q <= expect_second_q;
     where_first_q <= addr_q[7:0];
     where_second_q <= where_first_q;
+    where_third_q <= where_second_q;
   end
+
+  assign code_mismatch = expect_third_q ? ~code_ones_q : ~code_zeros_q;
 
   always_ff @(posedge core_clk) begin
     if (!rst_sync_n || clear_q) begin
@@ -260,9 +276,9 @@ module top_mbist
       code_address_q <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        if (check_second_q && !code_fail_q[k] && code_dout_q[k] != {64{expect_second_q}}) begin
+        if (check_third_q && !code_fail_q[k] && code_mismatch[k]) begin
           code_fail_q[k] <= 1'b1;
-          code_address_q[k] <= where_second_q;
+          code_address_q[k] <= where_third_q;
         end
       end
     end
@@ -296,6 +312,6 @@ module top_mbist
   assign cbist_wen = {4{wen_q}};
   assign cbist_ren = {4{ren_q}};
   assign cbist_addr = addr_q[7:0];
-  assign cbist_data = data_q;
+  assign cbist_data = code_data_q;
 
 endmodule

@@ -36,14 +36,17 @@ module top_readout_merge
   // are chosen between there first and only one bus climbs to the north end.
   // The keep holds that first choice as its own net, because synthesis
   // otherwise pairs partitions 0 and 1 in one gate and both buses climb.
+  // The south choice has its own copy of select_q[1], placed beside it, so
+  // the select does not have to come down the spine before the data climbs.
+  logic        south_select_q;
   (* keep *) logic [63:0] south_data;
   (* keep *) logic        south_last;
   logic [63:0] north_data;
   logic        north_last;
   logic        north_select;
 
-  assign south_data = select_q[1] ? ro_data[3] : ro_data[0];
-  assign south_last = select_q[1] ? ro_last[3] : ro_last[0];
+  assign south_data = south_select_q ? ro_data[3] : ro_data[0];
+  assign south_last = south_select_q ? ro_last[3] : ro_last[0];
   assign north_data = select_q[1] ? ro_data[2] : ro_data[1];
   assign north_last = select_q[1] ? ro_last[2] : ro_last[1];
   assign north_select = select_q[0] ^ select_q[1];
@@ -57,8 +60,10 @@ module top_readout_merge
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       select_q <= '0;
+      south_select_q <= 1'b0;
     end else begin
       select_q <= select_next;
+      south_select_q <= select_next[1];
     end
   end
 
