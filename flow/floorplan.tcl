@@ -212,6 +212,45 @@ if {$level eq "hist_part"} {
   }
 }
 
+# code table regions
+# Each column's read data flops, the shot code bytes it holds and the logic
+# they feed are kept in a strip along the column's pin edge, so that only
+# narrow results leave the column. Other cells may use the strip.
+if {$level eq "hist_top"} {
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne $code_master} {
+      continue
+    }
+    set table [macro_index $inst $code_index_pattern]
+    set side [lindex [dict get $code_sites $table] 0]
+    set box [$inst getBBox]
+    if {$side eq "west"} {
+      set x1 [expr {[$box xMin] / double($dbu) - $macro_halo}]
+      set x0 [expr {$x1 - $code_region_depth}]
+    } else {
+      set x0 [expr {[$box xMax] / double($dbu) + $macro_halo}]
+      set x1 [expr {$x0 + $code_region_depth}]
+    }
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    set region [odb::dbRegion_create $block code$table]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    foreach member [$block getInsts] {
+      set name [string map {\\ {}} [$member getName]]
+      foreach {pattern width} $code_region_members {
+        if {[regexp "^$pattern\\\[(\\d+)\\\]" $name -> bit] && $bit / $width == $table} {
+          $region addInst $member
+          break
+        }
+      }
+    }
+    puts [format "region code%s %d registers in %.0f-%.0f x %.0f-%.0f" $table \
+      [llength [$region getRegionInsts]] $x0 $x1 $y0 $y1]
+  }
+}
+
 # keep-outs
 if {$level eq "hist_top"} {
   # The channels between the south and north partitions hold no rows, so
