@@ -568,7 +568,13 @@ In the spine the four code-table SRAMs form two pairs, back to back, one near
 each end of the spine and 45 um from the core's edge, so the stretch around
 the centre line is open for the wires that join the die's halves. The east
 macros are placed R90 and the west ones R270, so the pins face out toward the
-logic on each side. SRAM k sits on the side of partition k. The first layout
+logic on each side. SRAM k sits on the side of partition k. The east macros'
+data pins are wired in reverse order, so bit i of every macro lies at the
+same height along its pair. Each macro's read data flops, the shot code
+bytes it holds and the fire pulse flops of its emitters are held in a 60 um
+strip along its pin edge. A register read is chosen down to 32 bits in flops
+beside each pair, and the BIST compare reduces each word to two flags there,
+so only narrow results leave a column. The first layout
 had the two pairs meeting at the centre, where the top's global route
 overflowed (``runs/top_congestion.rst``).
 

@@ -179,3 +179,13 @@ the standard-cell area with scan flops, SRAMs excluded.
      - 7 / 103 / 2,507
      - not run
      - 301,867 (top's own)
+   * - `spine of 478.56 um <spine_attempt.rst>`_
+     - a9e55de
+     - hist_top
+     - global route at spines of 478.56 um (before and after) and 528.96 um, partition views from placement
+     - +0.05 / -0.05 / +0.67
+     - 0 / -0.08 / 0
+     - -0.62 / -0.50 / -0.62 (ideal clocks)
+     - 3,395 / 583 / 15
+     - not run
+     - 301,412 / 307,218 / 307,218 (top's own)

@@ -48,3 +48,11 @@ The first change after the freeze moved the shot contexts and the readout
 of partitions 0 and 3 off the spine's cut, for this outline row
 (``runs/spine_attempt.rst``). It brought the narrowest spine that routes
 globally to 504.96 um, so the outline stays open.
+
+The second change reduced the code table's register reads and BIST compares
+beside the SRAM columns, wired the east macros' data pins in reverse so that
+both columns of a pair line up bit for bit, and gave the BIST data and the
+readout's south choice flops of their own. With the smaller partition and
+regions that hold each column's flops beside it, a 478.56 um spine gives a
+die of 6.922 mm2 at 1.590:1 and 61.1% starting utilization of the top's own
+rows, with 583 overflows at global route (``runs/spine_attempt.rst``).
