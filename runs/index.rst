@@ -180,7 +180,7 @@ the standard-cell area with scan flops, SRAMs excluded.
      - not run
      - 301,867 (top's own)
    * - `spine of 478.56 um <spine_attempt.rst>`_
-     - a9e55de
+     - a5d92ca
      - hist_top
      - global route at spines of 478.56 um (before and after) and 528.96 um, partition views from placement
      - +0.05 / -0.05 / +0.67

@@ -245,7 +245,7 @@ In the RTL (60319b8), with no port or port-visible cycle changed:
   select had run down the spine through a buffer chain before the data
   climbed (-0.59 ns).
 
-In the floorplan (a9e55de), a 60 um region along each code table macro's
+In the floorplan (a5d92ca), a 60 um region along each code table macro's
 pin edge holds the macro's ``code_dout_q`` and ``shot_code_q`` bits, the
 fire pulse flops of its emitters and, beside the west column of each pair,
 that pair's ``pair_rdata_q``.
@@ -267,8 +267,8 @@ and y = 1,300 um (lower end of the north pair), grouped.
      - byte compare kept, regions for read data and shot codes
      - pair read flops, BIST data per macro
      - fire and read flops in the regions
-     - south select copy (a9e55de)
-     - a9e55de at 528.96 um
+     - south select copy (a5d92ca)
+     - a5d92ca at 528.96 um
    * - spine (um)
      - 478.56
      - 478.56
@@ -407,7 +407,7 @@ and y = 1,300 um (lower end of the north pair), grouped.
      - 78
 
 The synthesized top grew from 12,422 to 12,532 cells (3,500 to 3,588
-flops). The last column of 478.56 um is what a9e55de builds, and a second
+flops). The last column of 478.56 um is what a5d92ca builds, and a second
 run of it gave the same global route. At 478.56 um the router reports::
 
    Total          1208624        304706           25.21%             2 /  5 / 583
