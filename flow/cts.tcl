@@ -63,6 +63,28 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
   -apply_ndr none {*}$tree_args
 set_propagated_clock [all_clocks]
 
+# clock balance
+# The balanced clock's root net is buffered again after its port, one stage at
+# a time, until its registers' mean arrival reaches the reference clock's.
+if {[info exists balanced_clock]} {
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  set target [expr {[mean_clock_arrival $balance_reference $balance_scene] - $balance_tolerance}]
+  set stages 0
+  while {[mean_clock_arrival $balanced_clock $balance_scene] < $target} {
+    if {$stages == $balance_limit} {
+      error "clock balance: $balanced_clock still early after $stages stages"
+    }
+    set root [get_nets -of_objects [get_ports $balanced_port]]
+    insert_buffer -buffer_cell $balance_buffer -net $root -buffer_name ${balanced_clock}_balance
+    estimate_parasitics -placement
+    incr stages
+  }
+  puts [format "clock balance: %d stages on %s, mean arrival %.3f ns against %.3f ns of %s at %s" \
+    $stages $balanced_clock [mean_clock_arrival $balanced_clock $balance_scene] \
+    [expr {$target + $balance_tolerance}] $balance_reference $balance_scene]
+}
+
 # constraints on the tree
 # Port budgets count from the registers' mean clock arrival, which exists only
 # now, so every mode is read again.

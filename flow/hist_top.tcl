@@ -151,6 +151,18 @@ set clock_max_slew 0.15
 set clock_max_skew 0.12
 set sram_clock_lead -0.25
 
+# In shift the tester drives core_clk and apb_pclk from one clock, and scan
+# and functional paths hop between the two trees. The APB tree is short, so
+# its root is lengthened with buffers until its registers are clocked with
+# the core's at the fast corner.
+set balanced_clock pclk
+set balanced_port apb_pclk
+set balance_reference core_clk
+set balance_scene shift_fast
+set balance_tolerance 0.05
+set balance_buffer sg13g2_buf_2
+set balance_limit 40
+
 # timing repair
 set setup_margin 0.0
 set hold_margin 0.05
