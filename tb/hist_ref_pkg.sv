@@ -64,8 +64,12 @@ package hist_ref_pkg;
     bit [31:0] chan_mask;
 
     // per receiver history, newest first
+    // Each entry keeps the tolerances it was judged under, because a pair's first
+    // spacing keeps the points it earned when its newer entry was the photon.
     int history_value [NUM_CHAN][$];
     longint history_arrival [NUM_CHAN][$];
+    int history_fine [NUM_CHAN][$];
+    int history_coarse [NUM_CHAN][$];
 
     int unsigned counts [NUM_CHAN][NUM_BIN];
     int unsigned attributed [NUM_CHAN];
@@ -90,6 +94,8 @@ package hist_ref_pkg;
       for (int r = 0; r < NUM_CHAN; r++) begin
         history_value[r].delete();
         history_arrival[r].delete();
+        history_fine[r].delete();
+        history_coarse[r].delete();
       end
       clear_counts();
     endfunction
@@ -165,19 +171,23 @@ package hist_ref_pkg;
     endfunction
 
     function int points(int error);
+      return points_under(error, tol_fine, tol_coarse);
+    endfunction
+
+    static function int points_under(int error, int fine, int coarse);
       int magnitude;
       magnitude = (error < 0) ? -error : error;
-      if (magnitude <= tol_fine) begin
+      if (magnitude <= fine) begin
         return 2;
       end
-      if (magnitude <= tol_coarse) begin
+      if (magnitude <= coarse) begin
         return 1;
       end
       return 0;
     endfunction
 
     // Best pair score of emitter e for a photon at time t
-    function int score(int entry, int e, int t, int usable, ref int values [$]);
+    function int score(int entry, int e, int t, int usable, ref int values [$], ref int fines [$], ref int coarses [$]);
       int best;
       int first;
       int second;
@@ -189,7 +199,7 @@ package hist_ref_pkg;
           error2 = saturated_difference(t, values[a]) - 32 * spacing2(entry, e);
           error1 = saturated_difference(values[a], values[b]) - 32 * spacing1(entry, e);
           second = points(error2);
-          first = points(error1);
+          first = points_under(error1, fines[a], coarses[a]);
           if (first >= 1 && second >= 1 && first + second > best) begin
             best = first + second;
           end
@@ -245,7 +255,8 @@ package hist_ref_pkg;
           if (e < 0 || e >= NUM_CHAN) begin
             continue;
           end
-          candidate_score = score(entry, e, t, usable, history_value[receiver]);
+          candidate_score = score(entry, e, t, usable, history_value[receiver], history_fine[receiver],
+                                  history_coarse[receiver]);
           d = delay(entry, e, t, t0);
           if (candidate_score < threshold || d >= RANGE_LIMIT) begin
             continue;
@@ -270,9 +281,13 @@ package hist_ref_pkg;
 
       history_value[receiver].push_front(t);
       history_arrival[receiver].push_front(cycle);
+      history_fine[receiver].push_front(tol_fine);
+      history_coarse[receiver].push_front(tol_coarse);
       while (history_value[receiver].size() > HISTORY_DEPTH) begin
         void'(history_value[receiver].pop_back());
         void'(history_arrival[receiver].pop_back());
+        void'(history_fine[receiver].pop_back());
+        void'(history_coarse[receiver].pop_back());
       end
       return owner;
     endfunction

@@ -1192,6 +1192,7 @@ package hist_test_pkg;
       wait_cycles(WINDOW_CYCLES);
       $display("wide match: %0d attributed", model.total());
       expect_readout("wide match readout");
+      match_write_step();
       expect_no_drops();
     endtask
 
@@ -1261,7 +1262,113 @@ package hist_test_pkg;
       write_code_entry(1, codes);
       range_step(1234, 32'h0);
       range_step(-777, 32'h0002_0020);
+      offset_write_step();
       expect_no_drops();
+    endtask
+
+
+    // MATCH written inside a window. Each receiver's pair is scored before the write, and the
+    // photon that completes it comes after, so the pair keeps its points under the old
+    // tolerances while the photon's own spacing is judged under the new ones. Triples that
+    // start after the write are judged under the new tolerances and threshold throughout.
+    task match_write_step();
+      longint t;
+      longint base;
+      longint late;
+      longint written;
+      int pair_errors [$] = '{5, 0, 6, 4, 7, 3, -5, 0, -6, 2, 1};
+      int photon_errors [$] = '{0, 5, 4, 6, 0, 3, 0, -5, -4, -2, 1};
+      int new_errors [$] = '{0, 1, -1, 4, -4, 5, -5};
+      int s1;
+      int s2;
+      int e1;
+      int e2;
+      int v3;
+      int index;
+      int straddling;
+
+      write_ok(ADDR_MATCH, MATCH_DEFAULT);
+      start_step(1, PERIOD_FLOOR);
+      wait_shot(0, t);
+      stop_after_step();
+
+      // Pairs before the write, photons after it
+      base = cycle + 4;
+      late = base + 56;
+      for (int channel = 0; channel < NUM_CHAN; channel++) begin
+        s1 = model.spacing1(0, channel);
+        s2 = model.spacing2(0, channel);
+        e1 = pair_errors[channel % pair_errors.size()];
+        e2 = photon_errors[channel % photon_errors.size()];
+        v3 = 32 * (shot_t0 + s1 + s2) + model.range_offset + 600 + 16 * channel;
+        add_photon_must(base, channel, v3 - 32 * (s1 + s2) - e1 - e2);
+        add_photon_must(base + 2, channel, v3 - 32 * s2 - e2);
+        add_photon_must(late, channel, v3);
+      end
+      wait_cycles(int'(base + 8 - cycle));
+      write_ok(ADDR_MATCH, 32'h0000_0240);
+      written = cycle;
+      if (written + 3 > late) begin
+        fail($sformatf("bench plan: the MATCH write ended at cycle %0d, too close to the photons at %0d", written,
+                       late));
+      end
+      wait_cycles(int'(late + 1 - cycle));
+      straddling = model.total();
+
+      // Whole triples under the new setting
+      index = 0;
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int channel = 0; channel < NUM_CHAN; channel++) begin
+          s1 = model.spacing1(0, channel);
+          s2 = model.spacing2(0, channel);
+          e1 = new_errors[index % new_errors.size()];
+          e2 = new_errors[(index / new_errors.size()) % new_errors.size()];
+          index++;
+          v3 = 32 * (shot_t0 + s1 + s2) + model.range_offset + 1500 + 800 * slot + 8 * channel;
+          if (!add_triple(late + 4 + 40 * slot, channel, s1, s2, v3 - 32 * (s1 + s2) - e1 - e2, e1, e2)) begin
+            fail("bench plan: no room for a triple after the MATCH write");
+          end
+        end
+      end
+      wait_cycles(WINDOW_CYCLES);
+      $display("MATCH written in a window: %0d of 32 straddling triples and %0d later triples attributed", straddling,
+               model.total() - straddling);
+      expect_readout("MATCH written in a window readout");
+      write_ok(ADDR_MATCH, MATCH_DEFAULT);
+    endtask
+
+    // RANGE_OFFSET written inside a window. Triples that end before the write are binned with the
+    // old offset and triples that start after it with the new one.
+    task offset_write_step();
+      longint t;
+      longint written;
+      int delays [$] = '{0, 7, 8, 4095, 4096, 16383};
+
+      write_ok(ADDR_CHAN_MASK, 32'h0);
+      write_ok(ADDR_RANGE_OFFSET, 32'd300);
+      start_step(1, PERIOD_FLOOR);
+      wait_shot(0, t);
+      stop_after_step();
+      for (int slot = 0; slot < 2; slot++) begin
+        foreach (delays[i]) begin
+          for (int copy = 0; copy < 2; copy++) begin
+            if (!add_delay_triple(cycle + 40 + i, 16 * copy + i, 16 * copy + i, 0, shot_t0, delays[i])) begin
+              fail("bench plan: no room for a triple around the RANGE_OFFSET write");
+            end
+          end
+        end
+        if (slot == 0) begin
+          wait_cycles(50);
+          write_ok(ADDR_RANGE_OFFSET, 32'h3FFF & -32'sd300);
+          written = cycle;
+        end
+      end
+      if (cycle + 40 > t + WINDOW_CYCLES) begin
+        fail($sformatf("bench plan: the RANGE_OFFSET write ended at cycle %0d, too late in the window", written));
+      end
+      wait_cycles(WINDOW_CYCLES);
+      $display("RANGE_OFFSET written in a window: %0d attributed", model.total());
+      expect_readout("RANGE_OFFSET written in a window readout");
     endtask
 
     // Each reset alone, in traffic, in readout and in a transfer
