@@ -236,13 +236,20 @@ way, from the requirements and the plan alone, with the layout's figures.
        beside its code SRAM, and the readout merge chooses between
        partitions 0 and 3 at the south end. A synthesis that drops the
        ``keep`` on that first choice pairs partitions 0 and 1 again and
-       puts both south buses back on the spine, with no failing test.
-     - moderate
+       puts both south buses back on the spine, with no failing test. The
+       per-partition contexts hold 44 bytes (10 for partitions 0 and 3, 12
+       for 1 and 2), so they add 96 flops to the 256 of the shared
+       register, not the 64 that the spine record gives. Synthesis keeps
+       every register as named, so the twelve bytes held twice are not
+       merged back.
+     - moderate, no RTL fix
      - None in the RTL beyond the ``keep``. The south readout cells are
-       checked in the placed layout, and the 64 extra context flops are
-       counted in the top's cell area.
+       checked in the placed layout, and the 96 extra context flops are
+       counted in the top's cell area. The four choices of the merge give
+       partitions 0, 1, 2 and 3 for ``select_q`` 0 to 3, as before.
      - ``runs/spine_attempt.rst``; all twelve testbench runs, including
-       ``test=readout`` and ``test=backpressure``
+       ``test=readout`` and ``test=backpressure``; open: the equivalence
+       check on the new top RTL
 
 The review checked and held the TDC input budget with capture flops up to
 420 um from their pins (at least 2 ns left), the code SRAM read captured at
@@ -309,9 +316,8 @@ Partition storage at depth 5
 The outline needs about 12% less partition cell area (``floorplan/hist_top/outline``
 in the pending list), so storage that the function does not need was taken
 out of the matchers and the input stage, at ``HISTORY_DEPTH`` 5. These changes
-go to the same review, from the requirements, the plan and the changed
-specification. Its findings are still to be added. The figures are in
-``runs/partition_area.rst``.
+went to the same review, from the requirements, the plan and the changed
+specification. The figures are in ``runs/partition_area.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -323,46 +329,106 @@ specification. Its findings are still to be added. The figures are in
      - fix
      - covered by
    * - s1
-     - to be added by the review
-     -
+     - MATCH goes from 0x362 to 0x240 (fine 0, coarse 4, threshold 2)
+       inside a window. A receiver's pair with a first spacing 5 LSB off,
+       scored before the write, keeps its 1 point, and the photon that
+       completes it after the write earns 2 for an exact second spacing,
+       so the triple counts with 3 points. The old setting alone gives the
+       same count, but the new one alone gives none. With errors of 6 and
+       4 the pair keeps 1 point and the photon earns 1, which meets the new
+       threshold of 2, so a triple that neither setting counts on its own
+       is counted. The interface states this rule, so it is an outcome at
+       the ports, but no run wrote MATCH during a step.
+     - minor, no RTL fix
      - The history keeps each pair's code field and its fine and coarse
        points, judged when the newer entry was scored, in place of the
        9-bit difference. A MATCH write reaches older pairs up to 64 cycles
-       later.
-     - ``test=long_period`` (pair sweeps at both tolerance edges),
+       later. The testbench's model now keeps with every history entry the
+       tolerances it was judged under.
+     - ``test=long_period`` (pair sweeps at both tolerance edges, and MATCH
+       written in a window with 32 straddling triples and 64 later ones),
        ``test=workload``, both levels' bench runs
    * - s2
-     - to be added by the review
-     -
+     - None found. The difference t - (h + 48) modulo 2^14 equals
+       t - h - 48 for every pair of values, including a biased time that
+       wraps (h = 16,340 is kept as 4, and t = 20 gives 16 either way).
+     - none
      - History times are kept with the spacing bias of 48 LSB added, so the
        difference stage subtracts two operands. The result is the same bit
        for bit.
-     - both levels' bench runs
+     - both levels' bench runs, the difference saturation case of
+       ``test=long_period``
    * - s3
-     - to be added by the review
-     -
+     - The origin takes a flop after the settings register, so a photon in
+       the difference stage in the cycle after a RANGE_OFFSET write still
+       uses the old offset. The partition's register table says a write
+       takes effect at the edge that samples ``reg_wr``, and the interface
+       lets the timestamps "around the write" see either value without
+       saying how many cycles that is. The same gap holds for MATCH, whose
+       tolerances are now read two stages before its threshold. So the
+       specification leaves open which photons must see the new value, and
+       a testbench can only check photons well away from the write.
+     - minor, no RTL fix
      - The input stage registers T0 at ``ctx_commit`` and one delay origin,
        32 (T0 + 4) + range_offset, which the difference stage subtracts,
        and the context keeps c1 + c2 in 5 bits. A RANGE_OFFSET write
-       reaches the matchers a cycle later.
-     - ``test=range_edges``, ``test=long_period``, both levels' bench runs
+       reaches the matchers a cycle later. The interface and the
+       partition's register table must give the bound in cycles from the
+       write at the pins (and from ``reg_wr`` at the partition).
+     - ``test=range_edges`` (RANGE_OFFSET written in a window, with delays
+       0 to 16,383 before and after the write), ``test=long_period``, both
+       levels' bench runs
    * - s4
-     - to be added by the review
-     -
+     - The difference stage now holds a 14-bit subtract, a 5-bit range
+       test and the tolerance compares, where the plan allows one subtract
+       and one compare level. The specification was reworded to name the
+       range test rather than the stage changed. The stage's worst path
+       after routing fell from +1.21 to +0.98 ns, at the old outline.
+     - minor, no RTL fix
      - The difference stage judges the photon's spacings against the
        tolerances and registers code fields and points (6 bits) in place of
-       9-bit differences.
+       9-bit differences. The plan's depth rule is to be brought in line
+       with the specification, and the stage timed again at the smaller
+       outline.
      - ``test=long_period``, both levels' bench runs, the synthesis timing
-       estimate
+       estimate; open: timing at the smaller outline
    * - s5
-     - to be added by the review
-     -
+     - The owner stage now holds the score compares, the winner, a 5-way
+       select and a 7-bit subtract, where the plan allows one 5-way select,
+       and the specification was again reworded to fit. Its worst path
+       after routing fell from +1.43 to +1.19 ns and synthesis's total
+       negative slack before sizing from -50 to -145 ns. ``load_owner`` is
+       a control flop without a reset, which the specification's reset
+       rules do not list. The case it fixes cannot be reached at the ports,
+       since after a core reset no windowed photon comes before the next
+       ``ctx_commit`` loads both copies again.
+     - minor, no RTL fix
      - The owner stage builds only the owner's bin, from the common delay
        bits and a copy of the spacing sums loaded one cycle after the
        scoring stage's copy, whose load enable takes no reset so that the
        two copies stay one cycle apart through a core reset. The scoring
-       stage keeps its five delays for the range check.
+       stage keeps its five delays for the range check. The specification
+       is to list ``load_owner`` among the flops without a reset.
      - ``test=range_edges`` (a triple in the last cycle of a 192-cycle shot
        and one in the first cycle of the next) and ``test=readout``, which
        both fail when the owner stage reads the scoring stage's copy, both
-       levels' bench runs, the synthesis timing estimate
+       levels' bench runs, the four-state run; open: timing at the smaller
+       outline
+
+All five keep the ports' behaviour for every case that the specification
+defines. We checked the difference stage's code field, range test and
+tolerance compare against the specification's saturated error for every
+difference modulo 2^14, every code and every tolerance (4.2 million cases,
+no mismatch). At P = 192 the delay origin changes two cycles after
+``ctx_commit``, the scoring stage's codes three and the owner stage's copy
+four, each the cycle in which the first photon of the new window reaches
+that stage, while the photon of the old window's last cycle is one stage
+ahead with the old values. The largest spacing sum (30) fits its 5 bits, a
+delay in range keeps its upper bits zero so that the owner's 7-bit subtract
+gives D[11:5], and the edge candidates' missing emitters stay out through
+their context valid bits. T0, the origin and the copies have no reset, but
+no windowed photon reaches the matchers after a core reset before the next
+commit reloads them. Ages, the 63-cycle use of an entry and the range limit
+of 4,096 did not change. Both levels' bench runs passed with the two new
+checks, and a copy of the model that judged old pairs under the current
+tolerances failed ``test=long_period``.
