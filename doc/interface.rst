@@ -404,6 +404,10 @@ While ``tap_trst_n`` is low the TAP is held in Test-Logic-Reset with IDCODE
 selected and ``tap_tdo`` low. A BIST run goes on, and a launch that had
 already crossed to the core is decided there as usual. The TAP follows
 ``tap_tms`` from the third rising edge of ``tap_tck`` after the pin rises.
+When ``core_rst_n`` is low at the same time, the core withdraws the TAP's
+status view, so after both pins rise MBIST_STATUS captures busy alone until
+it captures the reset view (every bit 0), and never the view from before the
+resets.
 
 
 Partition integration

@@ -341,7 +341,8 @@ module hist_top (
     .bist_code_address(bist_code_address),
     .tap_status(tap_status),
     .tap_status_valid(tap_status_valid),
-    .tap_status_ack(tap_status_ack)
+    .tap_status_ack(tap_status_ack),
+    .tap_trst_n(tap_trst_n)
   );
 
   // TAP

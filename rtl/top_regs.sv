@@ -51,7 +51,8 @@ module top_regs
   input  logic [3:0][7:0]             bist_code_address,
   output logic [24+9*NUM_MACROS-1:0]  tap_status,
   output logic                        tap_status_valid,
-  input  logic                        tap_status_ack
+  input  logic                        tap_status_ack,
+  input  logic                        tap_trst_n
 );
 
   localparam logic [9:0] WORD_CTRL = 10'h001;
@@ -515,6 +516,16 @@ module top_regs
     .q(status_ack_core)
   );
 
+  // TAP reset pin, as a level on core_clk
+  logic tap_trst_core_n;
+
+  sync_2ff u_tap_reset_sync (
+    .clk(core_clk),
+    .rst_n(1'b1),
+    .d(tap_trst_n),
+    .q(tap_trst_core_n)
+  );
+
   assign view_change = launch_attempt || collect_last;
 
   always_comb begin
@@ -540,9 +551,11 @@ module top_regs
       end
     endcase
 
-    // A core reset closes the view but never cuts a raised valid short,
-    // because the TAP may have half taken it and would then acknowledge late.
-    if (!rst_sync_n && view_state_q != VIEW_RAISED) begin
+    // A core reset cuts a raised valid short only while the TAP reset is
+    // asserted too, because a running TAP may have half taken it and would
+    // then acknowledge late. A TAP leaving reset needs 15 tck edges to reach
+    // Capture-DR, and the valid synchronizer has cleared after two of them.
+    if (!rst_sync_n && (view_state_q != VIEW_RAISED || !tap_trst_core_n)) begin
       view_state_next = VIEW_CLOSED;
     end
   end

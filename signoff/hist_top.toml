@@ -46,6 +46,13 @@ sdc = ["constraints/hist_top_tap.sdc"]
 # Each pin asserts asynchronously and is released through its own synchronizer.
 # In test mode the core reset bypasses its synchronizer under the tester's control.
 [[crossing]]
+scheme = "synchroniser"
+from = ["tap_trst_n"]
+to = ["u_regs.u_tap_reset_sync.meta"]
+modes = ["func", "mbist", "tap"]
+reason = "the TAP reset pin read as a level on core_clk, so that a core reset may close a raised TAP status view only while the TAP is held in reset too"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_presetn", "tap_trst_n"]
 modes = ["func", "mbist", "tap"]
