@@ -366,3 +366,56 @@ specification. Its findings are still to be added. The figures are in
        and one in the first cycle of the next) and ``test=readout``, which
        both fail when the owner stage reads the scoring stage's copy, both
        levels' bench runs, the synthesis timing estimate
+
+TAP status view after power-up
+------------------------------
+
+The whole-netlist runs from X (``runs/netlist_sim.rst``) found that the TAP's
+copy of the BIST status never leaves X. The fix changes what a reset does to
+the core's side of the status handshake, so it goes to the same review, with
+the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - n
+     - All three resets are asserted at power-up with every flop unknown.
+       ``view_state_q`` has no reset, and a core reset leaves VIEW_RAISED
+       alone, so the state, the valid flag and the TAP's acknowledgment stay
+       unknown and every MBIST_STATUS capture is unknown. In silicon the
+       loop settles once ``tap_tck`` runs, but no simulation from X can
+       check the view.
+     - moderate
+     - The core reads ``tap_trst_n`` through a synchronizer of its own. A
+       core reset closes the view from any state while that copy shows the
+       TAP reset asserted too. Otherwise a raised view stays raised until
+       it is acknowledged, as before.
+     - the four whole-netlist runs on the RTL from X; open: the same runs
+       on the next layout's netlists (``netlist_sim/x`` in the pending list)
+
+We worked these cases through the handshake. The figures assume the 50 ns
+``tap_tck`` period, which is longer than the three core cycles (23.4 ns) that
+the synchronized TAP reset may trail the pin.
+
+* Power-up, or both resets together. The view closes while the TAP is held
+  in Test-Logic-Reset. The TAP's first Capture-DR of MBIST_STATUS comes 15
+  rising tck edges after ``tap_trst_n`` rises at the earliest, and by the
+  second edge after the close its valid synchronizer holds only the closed
+  flag. A leftover 1 in that synchronizer can at most be taken for the
+  acknowledgment of the next view, which is then already loaded.
+* Core reset alone, with the view raised and the TAP in Capture-DR. The TAP
+  reset is not seen, so the view stays raised until the acknowledgment, and
+  the core reloads only after the acknowledgment has fallen.
+* TAP reset alone. The view logic uses the TAP reset only during a core
+  reset, and the valid synchronizer has no reset, so the acknowledgment
+  keeps following the flag and the handshake goes on.
+* Resets that overlap only briefly. The view closes only at a core edge
+  where both are seen asserted. The pin was then low at most three core
+  cycles earlier, so the TAP is still at least 14 tck edges from a capture.
+  Where no edge sees both, the core reset acts alone, as above.

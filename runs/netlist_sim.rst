@@ -71,10 +71,44 @@ is not VIEW_RAISED, which is unknown from X. So the loop never leaves X in a
 four-state run, and the TAP captures an unknown status. In silicon any
 power-up state leads to a closed view within a few cycles, and the runs from a
 random state pass. The same bench on the RTL from X reads busy alone forever,
-so the RTL has the same hole. The fix belongs in the RTL (a reset that
-settles the view state, without cutting short a valid that the TAP may have
-half taken). Until then the four runs from X stay listed in
-``signoff/pending``.
+so the RTL has the same hole.
+
+RTL change
+----------
+
+The core now reads ``tap_trst_n`` through a synchronizer of its own, and a
+core reset closes the view from any state while the TAP reset is asserted
+as well. A core reset alone still leaves a raised view raised until the TAP
+acknowledges it. The safety cases are in the design review (row n).
+
+We ran the same bench with the RTL files of ``design.json`` in place of the
+two netlists, from X, before and after the change. Before it every read of
+MBIST_STATUS captured busy alone (``bist_tap``):
+
+::
+
+   ERROR at 15432.1 ns: before the launch: MBIST_STATUS done, busy, refused, fail 0010, expected 0000
+   ERROR at 1416732.1 ns: MBIST_STATUS done not seen in 4000 polls
+
+===============  ================  ========  ===========
+run on the RTL   before            after     core cycles
+===============  ================  ========  ===========
+``bist_tap``     FAIL, 2 errors    PASS      14,701
+``bist_faults``  FAIL, 2 errors    PASS      14,701
+``bist_apb``     FAIL, 2 errors    PASS      18,116
+``tap``          FAIL, 2 errors    PASS      25,407
+===============  ================  ========  ===========
+
+After the change ``bist_tap`` measured 10,331 core cycles from Update-DR to
+done, as on the netlist. All 12 runs of the top-level testbench passed in
+sign-off's bench check, and so did the four-state check on the RTL. The new
+crossing is declared in ``signoff/hist_top.toml``, but sign-off's crossings
+check was not run, because it reads the final layout and this change has
+none yet.
+
+The netlists of 7197ac4 predate the change, so the four runs from X must be
+repeated on the netlists of the next layout. ``netlist_sim/x`` stays in
+``signoff/pending`` until they pass.
 
 Not covered
 -----------
