@@ -425,7 +425,10 @@ can change the D input of an SRAM-driving flop just before an edge, and that
 flop can then launch a mix of old and new address and enable bits. The top
 registers the synchronous reset once more for each partition, and inside the
 partition it is used only in D logic. The flops that drive SRAM pins may have
-no reset at all. The core clock must run during reset, and the reset must be
+no reset at all, and so may the matcher's second copy of the spacing sums
+and its load enable (``load_owner``), which follow ``ctx_commit`` one cycle
+late. No windowed photon reaches the matchers after a core reset before the
+next commit reloads both copies. The core clock must run during reset, and the reset must be
 held for at least 4 core cycles. In ``test_mode`` both outputs of every
 ``reset_sync`` follow the pin, so that scan controls reset.
 
