@@ -361,16 +361,20 @@ run-record-case:
 SIGNOFF_THREADS ?= 12
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
+# SIGNOFF_RELEASE=--release adds the release bars, under which nothing may be open.
+SIGNOFF_RELEASE ?=
 
 signoff:
 	$(MAKE) LEVEL=hist_part finish views
 	$(MAKE) LEVEL=hist_top finish
-	$(SIGNOFF) run $(CONFIG_hist_part) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/hist_part
-	$(SIGNOFF) run $(CONFIG_hist_top) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/hist_top
+	$(SIGNOFF) run $(CONFIG_hist_part) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff/hist_part
+	$(SIGNOFF) run $(CONFIG_hist_top) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff/hist_top
 	$(MAKE) LEVEL=hist_part check-floorplan scan-shift
 	$(MAKE) LEVEL=hist_top check-floorplan scan-shift
 	$(MAKE) four-state four-state-case
 	$(MAKE) FOUR_STATE=netlist four-state
+	$(MAKE) netlist-sim netlist-sim-case
+	$(MAKE) NETLIST_START=random netlist-sim
 	$(MAKE) flat-timing
 	$(MAKE) strict-antenna
 	$(MAKE) handoff
@@ -539,7 +543,8 @@ flat-timing-case: build/flat_timing/hist_part_estimate.spef build/flat_timing/hi
 # The two levels run side by side where they don't depend on each other.
 CI_STEPS := $(foreach level,$(LEVELS),bench-$(level) synth-$(level) floorplan-$(level) place-$(level) \
 	finish-$(level) early-$(level) check-floorplan-$(level) equivalence-$(level) scan-shift-$(level)) \
-	views-hist_part scan-shift-case four-state four-state-case run-record-case strict-antenna-case handoff-case
+	views-hist_part scan-shift-case four-state four-state-case run-record-case strict-antenna-case handoff-case \
+	netlist-sim netlist-sim-case
 
 define ci_step
 @mkdir -p build/ci
@@ -600,6 +605,12 @@ ci-strict-antenna-case:
 
 ci-handoff-case:
 	$(call ci_step,handoff-case,$(MAKE) --no-print-directory handoff-case)
+
+ci-netlist-sim: ci-last-hist_part ci-last-hist_top
+	$(call ci_step,netlist-sim,$(MAKE) --no-print-directory netlist-sim)
+
+ci-netlist-sim-case: ci-last-hist_part ci-last-hist_top
+	$(call ci_step,netlist-sim-case,$(MAKE) --no-print-directory netlist-sim-case)
 
 ci-four-state-case:
 	$(call ci_step,four-state-case,$(MAKE) --no-print-directory four-state-case)
