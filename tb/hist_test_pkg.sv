@@ -1497,8 +1497,9 @@ package hist_test_pkg;
 
     // Faults that the memory models plant in the bist_tap run: a port A read
     // bit in partition 0 bank 0, a port B read bit in bank 1, stuck cells in
-    // partition 0 bank 2 and partition 3 bank 2, two stuck-at-1 cells in
-    // code macro 1 and one stuck-at-0 cell in code macro 2
+    // partition 0 bank 2 and partition 3 bank 2, and in the code table a
+    // stuck-at-0 cell in macros 0 and 2, two stuck-at-1 cells in macro 1, and
+    // in macro 3 a stuck-at-1 cell whose address comes after a stuck-at-0 one
     function void expected_results(output logic [19:0] fails, output logic [8:0] addresses [20]);
       fails = '0;
       for (int m = 0; m < 20; m++) begin
@@ -1512,10 +1513,14 @@ package hist_test_pkg;
       addresses[2] = 9'h063;
       fails[14] = 1'b1;
       addresses[14] = 9'h1A5;
+      fails[16] = 1'b1;
+      addresses[16] = 9'h0FF;
       fails[17] = 1'b1;
       addresses[17] = 9'h064;
       fails[18] = 1'b1;
       addresses[18] = 9'h03C;
+      fails[19] = 1'b1;
+      addresses[19] = 9'h0C3;
     endfunction
 
     task test_bist_tap();
@@ -1579,10 +1584,11 @@ package hist_test_pkg;
       // The drop counters share the settings bus with the failing addresses
       expect_no_drops();
 
-      // Code table and histograms read zero, apart from the two entries with stuck-at-1 cells
+      // Code table and histograms read zero, apart from the three entries with stuck-at-1 cells
       bist_erased_codes();
       model.code_known[8'h64] = 1'b0;
       model.code_known[8'hB4] = 1'b0;
+      model.code_known[8'hC3] = 1'b0;
       foreach (entries[i]) begin
         write_ok(ADDR_CODE_INDEX, entries[i]);
         for (int w = 0; w < 8; w++) begin
@@ -1634,6 +1640,52 @@ package hist_test_pkg;
       end
       pulse_core_reset(5);
       wait_ready();
+    endtask
+
+    // A code-table write and a TAP launch close together. Whichever reaches the core first wins
+    // and the other is refused, and in one core cycle the access wins. Never may both be taken.
+    task code_and_launch_together(input realtime apb_delay);
+      logic [255:0] captured;
+      logic [31:0] status_word;
+      logic [31:0] data;
+      logic [3:0] ir_captured;
+      int status;
+
+      tap_scan_ir(IR_MBIST_CTRL, ir_captured);
+      fork
+        tap_scan_dr(1, 256'h1, captured);
+        begin
+          #(apb_delay);
+          apb_write(ADDR_CODE_DATA + 12'd24, 32'hC0DE_0000 | 32'(int'(apb_delay)), status);
+        end
+      join
+      if (status == 3) begin
+        fail("code write next to a TAP launch got no PREADY");
+        finish_test();
+      end
+      read_ok(ADDR_STATUS, status_word);
+      tap_status_bits(4, captured);
+      $display("Code write and launch %0.1f ns apart: write status %0d, STATUS %h, MBIST_STATUS %b", apb_delay,
+               status, status_word, captured[3:0]);
+      if (status == 0) begin
+        if (!status_word[ST_BIST_REFUSED] || status_word[ST_BIST_BUSY] || status_word[ST_BIST_DONE]
+            || !captured[2] || captured[1] || captured[0]) begin
+          fail("code write was taken, but the TAP launch was not refused");
+        end
+        read_ok(ADDR_CODE_DATA + 12'd24, data);
+        if (data !== (32'hC0DE_0000 | 32'(int'(apb_delay)))) begin
+          fail($sformatf("code word %h after a write next to a refused launch", data));
+        end
+        write_ok(ADDR_STATUS, 32'h1 << ST_BIST_REFUSED);
+      end else begin
+        if (!status_word[ST_CODE_REFUSED] || status_word[ST_BIST_REFUSED] || !status_word[ST_BIST_BUSY]
+            || !captured[1]) begin
+          fail("code write was refused, but BIST is not running");
+        end
+        bist_scrambled_codes();
+        pulse_core_reset(5);
+        wait_ready();
+      end
     endtask
 
     task test_bist_refuse();
@@ -1716,6 +1768,12 @@ package hist_test_pkg;
       run_and_launch_together(170.0);
       run_and_launch_together(215.0);
       run_and_launch_together(260.0);
+
+      // The same for a code-table write, in steps finer than a core cycle
+      write_ok(ADDR_CODE_INDEX, 32'd9);
+      for (int step = 0; step < 12; step++) begin
+        code_and_launch_together(205.0 + 5.0 * step);
+      end
     endtask
 
     // Counts at the saturation limit. Words of bank 1 of partition 1 and bank 3 of partition 2

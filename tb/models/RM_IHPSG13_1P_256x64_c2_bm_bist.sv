@@ -26,10 +26,12 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
   logic [63:0] memory [256];
 
   // Planted faults
-  // In the bist_tap run code-table macro 1 has two cells stuck at 1 and macro
-  // 2 one cell stuck at 0. Two cells are needed to tell the first failing
-  // address from the last. The run is named by its +test plusarg and the
-  // macro by its own path, because a testbench may not reach into the design.
+  // In the bist_tap run code-table macro 0 has one cell stuck at 0, macro 1
+  // two cells stuck at 1, macro 2 one cell stuck at 0, and macro 3 a cell
+  // stuck at 1 above one stuck at 0. Two cells are needed to tell the first
+  // failing address from the last, or from the lowest. The run is named by its
+  // +test plusarg and the macro by its own path, because a testbench may not
+  // reach into the design.
   logic [1:0] fault_on;
   logic [7:0] fault_address [2];
   logic [5:0] fault_bit [2];
@@ -55,6 +57,11 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
     end
     path = $sformatf("%m");
     if ($value$plusargs("test=%s", run) && run == "bist_tap") begin
+      if (path_has(path, "g_macro[0]")) begin
+        fault_on = 2'b01;
+        fault_address[0] = 8'hFF;
+        fault_bit[0] = 63;
+      end
       if (path_has(path, "g_macro[1]")) begin
         fault_on = 2'b11;
         fault_value = 2'b11;
@@ -67,6 +74,14 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
         fault_on = 2'b01;
         fault_address[0] = 8'h3C;
         fault_bit[0] = 17;
+      end
+      if (path_has(path, "g_macro[3]")) begin
+        fault_on = 2'b11;
+        fault_value = 2'b01;
+        fault_address[0] = 8'hC3;
+        fault_bit[0] = 38;
+        fault_address[1] = 8'h07;
+        fault_bit[1] = 2;
       end
     end
   end

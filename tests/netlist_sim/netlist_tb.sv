@@ -456,10 +456,14 @@ module netlist_tb;
     address_expected[2] = 9'h063;
     fail_expected[14] = 1'b1;
     address_expected[14] = 9'h1A5;
+    fail_expected[16] = 1'b1;
+    address_expected[16] = 9'h0FF;
     fail_expected[17] = 1'b1;
     address_expected[17] = 9'h064;
     fail_expected[18] = 1'b1;
     address_expected[18] = 9'h03C;
+    fail_expected[19] = 1'b1;
+    address_expected[19] = 9'h0C3;
   endfunction
 
   function automatic void expect_clean();
