@@ -243,6 +243,54 @@ way, from the requirements and the plan alone, with the layout's figures.
        counted in the top's cell area.
      - ``runs/spine_attempt.rst``; all twelve testbench runs, including
        ``test=readout`` and ``test=backpressure``
+   * - j1
+     - A code-table write and a TAP launch reach the core registers in one
+       core cycle. The launch only checks for an access already handed to
+       the code table, and the access only checks for a run already active,
+       so both are taken. The write then waits behind the whole run (about
+       10,300 core cycles, some 4,000 wait states against 15) and lands after
+       the run has erased the table, where the interface says the access wins
+       and the launch is refused. This predates the spine change.
+     - moderate
+     - RTL fix needed before sign-off: a launch is also refused in the cycle
+       in which a code-table access is served.
+     - ``test=bist_refuse`` (a code-table write and a TAP launch at twelve
+       offsets 5 ns apart), which fails at 230 ns with no PREADY after 400
+       wait states
+   * - j2
+     - The BIST compare of the code table now ends in two flags per macro,
+       but faults were planted in code macros 1 and 2 only. Swapping the
+       flags or results of macros 0 and 3, or a compare of either that never
+       fails, passed all twelve runs.
+     - minor
+     - None in the RTL. Faults are now planted in all four code macros, with
+       both polarities in each pair and in each column, and macro 3's first
+       failing address is the higher of its two cells.
+     - ``test=bist_tap``, the netlist simulation's ``bist_faults`` run
+
+The change that reduces code-table reads and compares beside their columns
+(60319b8) went through the same review, and rows j1 and j2 come from it. The
+review worked these cases through and held them. A write of CODE_DATA6 (macro
+3, low half) puts its mask and data on pins 63 to 32 of the reversed macro, and
+the read is reversed back, so writes, half writes, reads and the fetch are
+exact. APB3 has no byte strobes, so there is no finer write. The BIST writes
+one data bit to all 64 pins with every mask bit set, so the reversal cannot
+change a pattern, and the result carries no bit position. March C- expects
+every bit of a read word equal, so a word that is all ones matches exactly
+when the all-ones flag is set, and likewise for zeros. The flags therefore
+fail on every word that the full compare failed on, a single stuck bit in one
+byte included, and the expected value, the check and the address are all
+delayed by the same one cycle. The BIST uses no checkerboard or address
+pattern. Counted cycle by cycle, a code-table access now takes 8 wait states, or 10 when both
+synchronizers take an extra cycle, against 15. The read word in the pair
+flops is valid only in the acknowledge cycle, since a fetch issued right
+behind the read overwrites it a cycle later, and the register block takes it
+in exactly that cycle. The copied BIST data flops load on the same issue as
+the original and none has a reset, and the south select copy has the same
+synchronous reset and next state as ``select_q[1]``, so the copies stay equal
+through every reset, abort and load. Synthesis keeps every register, so the
+copies survive. The case in which a code-table access is granted just before
+a step starts is still untested by the testbench.
 
 The review checked and held the TDC input budget with capture flops up to
 420 um from their pins (at least 2 ns left), the code SRAM read captured at
