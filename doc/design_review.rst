@@ -259,8 +259,8 @@ way, from the requirements and the plan alone, with the layout's figures.
        the run has erased the table, where the interface says the access wins
        and the launch is refused. This predates the spine change.
      - moderate
-     - RTL fix needed before sign-off: a launch is also refused in the cycle
-       in which a code-table access is served.
+     - A launch is also refused in the cycle in which a code-table access
+       is served (``top_regs``, ``launch_free``).
      - ``test=bist_refuse`` (a code-table write and a TAP launch at twelve
        offsets 5 ns apart), which fails at 230 ns with no PREADY after 400
        wait states

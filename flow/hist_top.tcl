@@ -44,8 +44,8 @@ set core_utilization 63.0
 # partition k. Each pair is pushed toward its own end of the spine, because
 # the wiring along the spine peaks between the partitions' pin groups, where
 # a column would leave it only the two side strips. The south pair stands
-# 40 rows up, so that the TDC capture fits under it, and the north pair
-# touches the core's edge.
+# 48 rows up, so that the TDC capture and its hold buffers fit under it at
+# the narrower spine, and the north pair touches the core's edge.
 set part_index_pattern {part[^0-9]*([0-3])}
 set part_sites {
   0 {west south R0}
@@ -61,7 +61,7 @@ set code_sites {
   3 {east south R90}
 }
 set code_gap 4.80
-set code_end_rows {40 0}
+set code_end_rows {48 0}
 set macro_halo 10.0
 # Registers held beside the column of the code table macro whose data they
 # carry, each pattern with its bits per macro. A fire pulse flop sits beside

@@ -178,7 +178,8 @@ module top_regs
 
   // launch arbitration
   // A CTRL write that sets RUN wins over a launch in the same cycle, and so
-  // does a code-table access already handed to the code table.
+  // does a code-table access, whether already handed to the code table or
+  // served in this cycle.
   logic apb_launch;
   logic run_set;
   logic launch_attempt;
@@ -192,7 +193,7 @@ module top_regs
   assign run_set = serve && csr_write && hit_ctrl && csr_wdata[0];
   assign launch_attempt = apb_launch || tap_launch;
   assign launch_free = seq_idle && !run_q && (&part_ready) && !bist_active_q
-                    && access_state_q != ACCESS_CODE;
+                    && access_state_q != ACCESS_CODE && !(serve && hit_code);
   assign launch_accept = launch_attempt && launch_free && !run_set;
   assign launch_refuse = launch_attempt && !launch_accept;
   assign run_refuse = run_set && bist_active_q;
