@@ -6,6 +6,15 @@ source flow/$level.tcl
 set_thread_count $::env(THREADS)
 
 read_db $build_dir/place.odb
+if {[info exists release_regions] && $release_regions} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    foreach inst [$region getRegionInsts] {
+      $region removeInst $inst
+    }
+    odb::dbRegion_destroy $region
+  }
+}
 foreach lib [concat $slow_lib_files $fast_lib_files] {
   read_liberty $lib
 }
@@ -115,6 +124,12 @@ proc sram_hold_uncertainty {value} {
 sram_hold_uncertainty [expr {$hold_uncertainty + $sram_hold_margin - $hold_margin}]
 repair_timing -hold -hold_margin $hold_margin
 sram_hold_uncertainty 0
+
+# Cells moved aside for hold can leave a long net just over its slew limit,
+# so at the top the electrical repair runs once more, with a margin.
+if {[info exists slew_margin_after_hold]} {
+  repair_design -slew_margin $slew_margin_after_hold
+}
 
 # legalize
 detailed_placement

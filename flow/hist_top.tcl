@@ -75,6 +75,11 @@ set code_region_members {
   u_sequencer\.fire_pulse     8
   u_code_table\.pair_rdata_q  32
 }
+# Legalization treats a region as a fence, and these four cover a third of
+# the spine's rows while their registers fill a fifth of them. Once placed,
+# the registers stay, and the regions are released before the clock tree so
+# that repair buffers and diodes may use the rows between them.
+set release_regions 1
 set row_min_width 20.0
 
 # pins
@@ -168,6 +173,7 @@ set setup_margin 0.0
 set hold_margin 0.05
 set sram_hold_margin 0.10
 set hold_uncertainty 0.05
+set slew_margin_after_hold 10
 
 # wires
 set wire_cap_scale {slow 1.12 fast 0.88}
