@@ -3,6 +3,9 @@
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 source flow/$level.tcl
+if {![info exists repair_options]} {
+  set repair_options {}
+}
 set_thread_count $::env(THREADS)
 
 read_db $build_dir/place.odb
@@ -104,7 +107,7 @@ set_propagated_clock [all_clocks]
 # setup
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 
 # hold
 # Hold into the SRAMs gets a wider margin than the rest, because their input
@@ -122,7 +125,7 @@ proc sram_hold_uncertainty {value} {
   }
 }
 sram_hold_uncertainty [expr {$hold_uncertainty + $sram_hold_margin - $hold_margin}]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 sram_hold_uncertainty 0
 
 # Cells moved aside for hold can leave a long net just over its slew limit,

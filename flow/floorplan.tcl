@@ -483,8 +483,11 @@ if {$level eq "hist_top"} {
       } else {
         set taps $south_taps
       }
+      # A tap's centre lands on twice the manufacturing grid, so that both of
+      # its edges lie on the grid.
+      set grid [expr {2 * [[ord::get_db_tech] getManufacturingGrid]}]
       foreach tap $taps {
-        set x [expr {round($tap * $die_width * $dbu)}]
+        set x [expr {round($tap * $die_width * $dbu / $grid) * $grid}]
         set half [expr {round($tap_width * $dbu / 2.0)}]
         set bpin [odb::dbBPin_create $bterm]
         odb::dbBox_create $bpin $topmetal2 [expr {$x - $half}] [$sbox yMin] [expr {$x + $half}] [$sbox yMax]

@@ -174,6 +174,11 @@ set hold_margin 0.05
 set sram_hold_margin 0.10
 set hold_uncertainty 0.05
 set slew_margin_after_hold 10
+# Setup repair rebuilt the core reset's test bypass into gates whose side
+# input test_mode no longer blocks under case analysis, so core_rst_n reached
+# the registers' D pins in function mode by a path that only the logic rules
+# out. At the top no cone of logic is rebuilt.
+set repair_options {-skip_remap}
 
 # wires
 set wire_cap_scale {slow 1.12 fast 0.88}
