@@ -29,7 +29,22 @@ module reset_sync (
   end
   /* verilator lint_on SYNCASYNCNET */
 
-  assign rst_async_n = test_mode ? rst_pin_n : release_chain[1];
-  assign rst_sync_n = test_mode ? rst_pin_n : sync_chain[1];
+  // test bypass
+  // Kit multiplexers, so that no synthesis or repair folds the pin into the
+  // synchronized output by a reconvergent path that test_mode held at 0
+  // does not block in timing and crossing analysis.
+  sg13g2_mux2_1 u_async_bypass (
+    .A0(release_chain[1]),
+    .A1(rst_pin_n),
+    .S(test_mode),
+    .X(rst_async_n)
+  );
+
+  sg13g2_mux2_1 u_sync_bypass (
+    .A0(sync_chain[1]),
+    .A1(rst_pin_n),
+    .S(test_mode),
+    .X(rst_sync_n)
+  );
 
 endmodule
