@@ -27,7 +27,7 @@ endef
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth unit-area floorplan place cts route finish views handoff early bench model check-floorplan equivalence chain-map scan-shift \
-	scan-shift-case four-state four-state-case netlist-sim netlist-sim-case run-record-case flat-timing flat-timing-case global_route picture spine-crossings strict-antenna strict-antenna-case signoff ci ci-steps clean
+	scan-shift-case four-state four-state-case netlist-sim netlist-sim-case run-record-case flat-timing flat-timing-case global_route pins picture spine-crossings strict-antenna strict-antenna-case signoff ci ci-steps clean
 
 # Design files, from each level's design description
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$2))' $1)
@@ -257,6 +257,12 @@ early: build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).odb $(VIEWS_$(LEVEL))
 	$(SIGNOFF) run $(CONFIG_$(LEVEL)) --early build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).def -j $(THREADS) --out build/signoff_early/$(LEVEL)
 
 # Picture of a level's last layout, for the documents
+# Pin sides and positions of the routed top, for chip integration
+doc/pins.rst: build/hist_top/final.def scripts/pin_table.py
+	python3 scripts/pin_table.py --def $< --level hist_top > $@.tmp && mv $@.tmp $@
+
+pins: doc/pins.rst
+
 picture: build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).odb scripts/layout_picture.tcl
 	env LEVEL=$(LEVEL) BUILD_DIR=build/$(LEVEL) DEF=build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).def PNG=doc/images/$(LEVEL).png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -no_splash scripts/layout_picture.tcl > build/$(LEVEL)/picture.log 2>&1 \
@@ -373,8 +379,7 @@ signoff:
 	$(MAKE) LEVEL=hist_top check-floorplan scan-shift
 	$(MAKE) four-state four-state-case
 	$(MAKE) FOUR_STATE=netlist four-state
-	$(MAKE) netlist-sim netlist-sim-case
-	$(MAKE) NETLIST_START=random netlist-sim
+	$(MAKE) NETLIST_START=random netlist-sim netlist-sim-case
 	$(MAKE) flat-timing
 	$(MAKE) strict-antenna
 	$(MAKE) handoff
@@ -607,10 +612,10 @@ ci-handoff-case:
 	$(call ci_step,handoff-case,$(MAKE) --no-print-directory handoff-case)
 
 ci-netlist-sim: ci-last-hist_part ci-last-hist_top
-	$(call ci_step,netlist-sim,$(MAKE) --no-print-directory netlist-sim)
+	$(call ci_step,netlist-sim,$(MAKE) --no-print-directory NETLIST_START=random NETLIST_RUNS=bist_tap netlist-sim)
 
 ci-netlist-sim-case: ci-last-hist_part ci-last-hist_top
-	$(call ci_step,netlist-sim-case,$(MAKE) --no-print-directory netlist-sim-case)
+	$(call ci_step,netlist-sim-case,$(MAKE) --no-print-directory NETLIST_START=random netlist-sim-case)
 
 ci-four-state-case:
 	$(call ci_step,four-state-case,$(MAKE) --no-print-directory four-state-case)

@@ -8,3 +8,4 @@ Maracaibo-HIST documents
 * `Integration notes <integration.rst>`_, for the team that places the block
 * `TAP registers <tap.rst>`_, the instructions, data registers and BIST results
 * `Scan chain map <chain_map.rst>`_, generated from the final layouts
+* `Pin table <pins.rst>`_, generated from the routed top

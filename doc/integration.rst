@@ -112,15 +112,23 @@ hold the same values and the corners differ by the cell libraries.
 Layout
 ------
 
-The block is 3,442.08 x 2,237.76 um and uses every routing layer up to
+The block is 3,317.28 x 2,086.56 um (6.922 mm2, 1.590:1), with the four
+partitions of 1,386.24 x 990.36 um in a 2x2 array around a spine of
+478.56 um and a channel of 37.8 um. It uses every routing layer up to
 TopMetal2, so the chip routes no wire across it. Each supply has five pins on
 TopMetal2, three on the north edge and two on the south edge, and the chip's
-core ring must reach all ten. Static drop inside the block was 0.72% at most
-with these taps alone (``runs/top_signoff.rst``).
+core ring must reach all ten. Static drop inside the block was 0.33% at most
+with these taps alone, on the layout of 63bfd0d. Every signal pin's side,
+layer and position is listed in the `pin table <pins.rst>`_, which
+``make pins`` writes from the routed top. The TDC inputs enter the south edge
+under the spine, the APB and readout pins the north edge, and the fire,
+scan, test and TAP pins the west edge beside the channel.
 
 The layout holds filler cells but no metal or Activ fill, so the chip's fill
-must also cover the block. The kit's density deck on the block's GDS, as
-built, gives:
+must also cover the block. The kit's density deck on the block's GDS of
+7197ac4, the larger outline before the present one, gave the figures below.
+The deck was not run again on the present layout, so they stand as an
+estimate:
 
 =============  ==========  ===========
 layer          density     kit's range

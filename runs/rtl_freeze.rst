@@ -56,3 +56,38 @@ readout's south choice flops of their own. With the smaller partition and
 regions that hold each column's flops beside it, a 478.56 um spine gives a
 die of 6.922 mm2 at 1.590:1 and 61.1% starting utilization of the top's own
 rows, with 583 overflows at global route (``runs/spine_attempt.rst``).
+
+Second freeze
+-------------
+
+The RTL is frozen again at e63f426, the commit that last changed ``rtl/``. Since the first freeze it holds the matcher storage
+cut (``runs/partition_area.rst``), the two spine changes
+(``runs/spine_attempt.rst``), the TAP status view's reset from an unknown
+start (``runs/netlist_sim.rst``) and the launch refused beside a code-table
+access (``doc/design_review.rst``, row j1), and the reset synchronizers' test bypass built from kit multiplexers (e63f426), which the crossing check on the routed top called for. Each went through the design
+review, and every row it opened is closed or listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline
+     - area
+     - starting utilization
+   * - ``hist_part``
+     - 1,386.24 x 990.36 um
+     - 1.373 mm2
+     - 63.6% of the rows beside its four SRAMs
+   * - ``hist_top``
+     - 3,317.28 x 2,086.56 um, 1.590:1
+     - 6.922 mm2
+     - 60.5% of the top's own rows (spine and channels)
+
+``HISTORY_DEPTH`` stays at 5. At synthesis the partition holds 23,555 cells,
+of which 4,224 are flops, against 27,987 and 4,748 at the first freeze.
+
+The outline now closes at depth 5, so the third way out, a smaller
+``HISTORY_DEPTH``, was not taken. The die is within 7 mm2 at 1.6:1 within
+1%, and both levels start within the floorplan check's 3 points of 63%.
+The figures come from the layouts of 7afd3d1 (``make check-floorplan`` at
+both levels), and the floorplan rows of ``signoff/pending`` are closed.

@@ -238,3 +238,39 @@ Left for the next layout run
 
 Not checked here: the typical corner in flat timing, which has no SPEF in
 the flow, and a whole sign-off run with the new views.
+
+In the layout
+-------------
+
+The first layout at the new outline (ba8b661 and after) repaired shift hold
+with the flow's own repair alone. It found 778 endpoints to mend, left 415
+failing and reached -1.54 ns, because the pclk registers were clocked about
+0.9 ns ahead of the core's at the fast corner. The tester drives both clocks
+from one source in shift, so the cure belongs in the tree. The tree step now
+lengthens pclk's root with buffers until its registers' mean arrival lies
+within 0.05 ns of core_clk's (``balanced_clock`` in ``flow/hist_top.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - top layout
+     - pclk stages added
+     - hold buffers at the tree step
+     - shift hold after routing
+   * - before the balance
+     - 0
+     - 365, 415 ends left
+     - not routed
+   * - 63bfd0d
+     - 15 (1.075 against 1.101 ns at the fast corner)
+     - 52
+     - +0.07 ns in the flow's report, and no miss in sign-off's slack check
+   * - 7afd3d1
+     - 15 (1.075 against 1.101 ns)
+     - 201
+     - see ``runs/top_signoff.rst``
+
+With shift timed as one clock pair on the 63bfd0d layout, sign-off's slack
+check passed every mode at both corners (114 of 115 items, the one left
+being the pending row that nothing failed under), and the pending row for
+shift hold was removed.
