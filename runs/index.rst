@@ -209,3 +209,23 @@ the standard-cell area with scan flops, SRAMs excluded.
      - 3,395 / 583 / 15
      - not run
      - 301,412 / 307,218 / 307,218 (top's own)
+   * - `sign-off on the 7 mm2 outline <top_signoff.rst>`_
+     - 7afd3d1
+     - hist_part
+     - whole sign-off run, clean build, SIGNOFF PASS
+     - +0.450
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 507,020
+   * - `sign-off on the 7 mm2 outline <top_signoff.rst>`_
+     - e506c32
+     - hist_top
+     - whole sign-off run, clean build; every check passed but levels
+     - +0.572
+     - 0
+     - +0.066
+     - 104 at global route, none after routing
+     - 0
+     - 363,320 (top's own)

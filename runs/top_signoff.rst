@@ -1,6 +1,86 @@
 Top sign-off
 ============
 
+On the 7 mm2 outline
+--------------------
+
+The partition and the top were built from a fresh clone into an empty build
+folder (``make signoff THREADS=4 SIGNOFF_THREADS=10 SIGNOFF_RECORD=--record``
+on 7afd3d1). The partition's whole run passed. The top's first whole run on
+that build failed on two faults that the new layout brought out, both fixed
+at their cause before the top was built again on the same folder:
+
+* ``crossings``: core_rst_n reached the D pins of 1,043 core registers in
+  function mode. Synthesis had mapped each reset synchronizer's test bypass
+  into gates in which the pin reconverges, so test_mode held at 0 blocks
+  nothing in the timing graph. The bypass is now a kit multiplexer
+  (e63f426).
+* ``drc``: 16 TopMetal2 tap edges lay off the 5 nm grid at the new die
+  width. A tap's centre now lands on twice the manufacturing grid (7afd3d1).
+
+The top's next run, on e506c32, then found chain 17 ending on a pclk flop,
+``u_apb.hold_wdata_q[5]``, which drives ``scan_out[17]`` in every mode. That
+output is read only in shift, where pclk and core_clk are one clock, so it is
+listed as a crossing with its reason.
+
+Partition, whole run on the clean build of 7afd3d1 (excerpt)::
+
+   PASS  bench        15 of 15 items passed, 256 s
+   PASS  slack        60 of 60 items passed, 341 s
+   PASS  lvs          10 of 10 items passed, 503 s
+   PASS  coverage     3 of 3 items passed, 812 s
+   PASS  mutants      2 of 2 items passed, 1097 s
+   PASS  drc          3 of 3 items passed, 1204 s
+   SIGNOFF PASS hist_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: bench_workload_start_ns=16501 bench_workload_end_ns=25467 bench_bank_updates_per_cycle=1 bench_readout_cycles=4096 bench_bist_cycles=10314 synth_cells=23551 die_area_um2=1.3729e+06 core_area_
+
+Top, whole run on e506c32, same build (excerpt)::
+
+   PASS  crossings    16 of 16 items passed, 147 s
+   PASS  electrical   46 of 46 items passed, 634 s
+   PASS  slack        114 of 114 items passed, 636 s
+   PASS  lvs          11 of 11 items passed, 903 s
+   PASS  mutants      2 of 2 items passed, 1245 s
+   PASS  drc          3 of 3 items passed, 1380 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF FAIL hist_top (not signed off): 29 passed; failed: levels; not applicable: frozen, rebuilt, faults, record
+           fail hist_part: build/signoff/hist_part/report.json says PASS, but changed since: rtl/reset_sync.sv
+
+Our own checks on the same build: the floorplan check and the scan shift
+simulation at both levels, the four-state runs on the RTL and on the final
+netlists, the whole-netlist runs from a random start state with the planted
+fault case, flat timing, the strict antenna check and the hand-off set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan check, both levels
+     - pass; the top's starting utilization of 60.0% is the listed open row
+   * - scan shift, both levels
+     - pass, 24 chains of 844 to 845 flops at the top, 6 of 704 in the partition
+   * - four-state, RTL and final netlists, with its bad case
+     - pass
+   * - whole-netlist runs from a random start state, with the planted faults
+     - pass: bist_tap (10,331 cycles launch to done), bist_faults, bist_apb
+       and tap, 189 to 305 s each; the planted-fault case is caught
+   * - flat timing, slow and fast, every mode
+     - pass: setup +0.445 ns at slow, hold +0.066 ns at fast, equal to the
+       top's sign-off hold
+   * - hand-off set
+     - pass, 20 files, after ``make chain-map`` brought ``doc/chain_map.rst``
+       up to this layout (the first ``make handoff`` failed on that)
+   * - strict antenna
+     - not finished when this record was written
+
+The top's mutant check passed (93% of all mutants and 90% of control
+mutants killed). Survivors 14 and 18 are new and listed in the README.
+
+Earlier outline
+---------------
+
 Both levels are signed off on 7197ac4. The partition's whole run and then
 the top's end in SIGNOFF PASS, with every check passed and the figures
 within 2% of ``runs/signoff.csv``. The top's DRC, LVS and levels checks read
