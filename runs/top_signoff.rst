@@ -73,7 +73,7 @@ fault case, flat timing, the strict antenna check and the hand-off set.
      - pass, 20 files, after ``make chain-map`` brought ``doc/chain_map.rst``
        up to this layout (the first ``make handoff`` failed on that)
    * - strict antenna
-     - not finished when this record was written
+     - pass, 31 rules and 0 markers on the top's GDS
 
 The top's mutant check passed (93% of all mutants and 90% of control
 mutants killed). Survivors 14 and 18 are new and listed in the README.
