@@ -47,6 +47,16 @@ Top, whole run on e506c32, same build (excerpt)::
    SIGNOFF FAIL hist_top (not signed off): 29 passed; failed: levels; not applicable: frozen, rebuilt, faults, record
            fail hist_part: build/signoff/hist_part/report.json says PASS, but changed since: rtl/reset_sync.sv
 
+The partition's whole run was then repeated on e506c32 on the same build
+and passed again, now with its figures compared with the record::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS hist_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+A second whole run of the top, started beside it, had passed crossings,
+slack and electrical when this record was written but had not finished, so
+the top's levels check stays open.
+
 Our own checks on the same build: the floorplan check and the scan shift
 simulation at both levels, the four-state runs on the RTL and on the final
 netlists, the whole-netlist runs from a random start state with the planted
