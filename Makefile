@@ -379,7 +379,8 @@ signoff:
 	$(MAKE) LEVEL=hist_top check-floorplan scan-shift
 	$(MAKE) four-state four-state-case
 	$(MAKE) FOUR_STATE=netlist four-state
-	$(MAKE) NETLIST_START=random netlist-sim netlist-sim-case
+	$(MAKE) netlist-sim netlist-sim-case
+	$(MAKE) NETLIST_START=random netlist-sim
 	$(MAKE) flat-timing
 	$(MAKE) strict-antenna
 	$(MAKE) handoff
@@ -549,7 +550,7 @@ flat-timing-case: build/flat_timing/hist_part_estimate.spef build/flat_timing/hi
 CI_STEPS := $(foreach level,$(LEVELS),bench-$(level) synth-$(level) floorplan-$(level) place-$(level) \
 	finish-$(level) early-$(level) check-floorplan-$(level) equivalence-$(level) scan-shift-$(level)) \
 	views-hist_part scan-shift-case four-state four-state-case run-record-case strict-antenna-case handoff-case \
-	netlist-sim netlist-sim-case
+	netlist-sim netlist-sim-random netlist-sim-case
 
 define ci_step
 @mkdir -p build/ci
@@ -611,11 +612,16 @@ ci-strict-antenna-case:
 ci-handoff-case:
 	$(call ci_step,handoff-case,$(MAKE) --no-print-directory handoff-case)
 
+# Every run from X, and BIST from the TAP alone from a random state, which
+# takes about three minutes.
 ci-netlist-sim: ci-last-hist_part ci-last-hist_top
-	$(call ci_step,netlist-sim,$(MAKE) --no-print-directory NETLIST_START=random NETLIST_RUNS=bist_tap netlist-sim)
+	$(call ci_step,netlist-sim,$(MAKE) --no-print-directory netlist-sim)
+
+ci-netlist-sim-random: ci-last-hist_part ci-last-hist_top
+	$(call ci_step,netlist-sim-random,$(MAKE) --no-print-directory NETLIST_START=random NETLIST_RUNS=bist_tap netlist-sim)
 
 ci-netlist-sim-case: ci-last-hist_part ci-last-hist_top
-	$(call ci_step,netlist-sim-case,$(MAKE) --no-print-directory NETLIST_START=random netlist-sim-case)
+	$(call ci_step,netlist-sim-case,$(MAKE) --no-print-directory netlist-sim-case)
 
 ci-four-state-case:
 	$(call ci_step,four-state-case,$(MAKE) --no-print-directory four-state-case)

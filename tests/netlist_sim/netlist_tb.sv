@@ -405,7 +405,12 @@ module netlist_tb;
     apb_presetn = 1'b0;
     tap_trst_n = 1'b0;
     tap_state = TLR;
-    repeat (10) @(negedge core_clk);
+
+    // From X, the TAP's copy of the view valid has no reset and is known
+    // only two tck edges after the core's flag. The core must leave reset
+    // after that, or its view handshake starts from an unknown acknowledge.
+    repeat (4) @(posedge tap_tck);
+    repeat (2) @(negedge core_clk);
     #1.1;
     core_rst_n = 1'b1;
     #3.7;
