@@ -11,3 +11,4 @@ tb/hist_ref_pkg.sv
 tb/hist_env_pkg.sv
 tb/hist_test_pkg.sv
 tb/hist_tb.sv
+tb/hist_view_probe.sv

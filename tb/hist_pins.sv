@@ -38,4 +38,7 @@ interface hist_pins;
   logic tap_tdi;
   logic tap_tdo;
 
+  // tck held low while set
+  logic tap_tck_stop;
+
 endinterface

@@ -64,11 +64,16 @@ module hist_tb;
     end
   end
 
+  // A stopped tck finishes its high phase and stays low, on the same grid.
   initial begin
     pins.tap_tck = 1'b0;
+    pins.tap_tck_stop = 1'b0;
     #7.1;
     forever begin
-      #25.0 pins.tap_tck = ~pins.tap_tck;
+      #25.0;
+      if (!pins.tap_tck_stop || pins.tap_tck) begin
+        pins.tap_tck = ~pins.tap_tck;
+      end
     end
   end
 

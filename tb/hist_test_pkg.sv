@@ -507,6 +507,76 @@ package hist_test_pkg;
       // The core went on undisturbed
       expect_read(ADDR_STATUS, 32'h1 << ST_READY, "STATUS after TAP resets");
       expect_read(ADDR_MATCH, MATCH_DEFAULT, "MATCH after TAP resets");
+
+      view_kept_over_core_reset();
+      core_resets_on_raised_view();
+    endtask
+
+    // A core reset alone must leave a raised view in place until the TAP has
+    // acknowledged it. We stop tck so that the TAP has seen the view close
+    // but not yet the new one rise, and resume it after the reset. The first
+    // capture must then still show the view from before the reset.
+    task view_kept_over_core_reset();
+      logic [TAP_MAX_BITS-1:0] captured;
+      logic [3:0] ir_captured;
+
+      tap_scan_ir(IR_MBIST_STATUS, ir_captured);
+      write_ok(ADDR_CTRL, 32'h2);
+      wait_cycles(100);
+
+      // refused launch with tck stopped
+      @(negedge vif.tap_tck);
+      vif.tap_tck_stop = 1'b1;
+      wait_cycles(10);
+      expect_refused_write(ADDR_CTRL, 32'h2, "BIST_START during BIST");
+      wait_cycles(20);
+
+      // two edges take the closed flag through, and the view rises behind them
+      vif.tap_tck_stop = 1'b0;
+      repeat (2) begin
+        @(posedge vif.tap_tck);
+      end
+      vif.tap_tck_stop = 1'b1;
+      wait_cycles(20);
+      pulse_core_reset(8);
+      bist_scrambled_codes();
+      wait_cycles(40);
+      vif.tap_tck_stop = 1'b0;
+
+      tap_scan_dr(MBIST_STATUS_BITS, '0, captured);
+      if (captured[MBIST_STATUS_BITS-1:0] !== MBIST_STATUS_BITS'(4'b0110)) begin
+        fail($sformatf("first MBIST_STATUS after a core reset under a raised view: low bits %b, %0s", captured[3:0],
+                       captured[MBIST_STATUS_BITS-1:4] == '0 ? "rest 0" : "rest not 0"));
+      end
+      tap_scan_dr(MBIST_STATUS_BITS, '0, captured);
+      if (captured[MBIST_STATUS_BITS-1:0] !== '0) begin
+        fail($sformatf("second MBIST_STATUS after a core reset under a raised view: low bits %b", captured[3:0]));
+      end
+      wait_ready();
+      expect_read(ADDR_STATUS, 32'h1 << ST_READY, "STATUS after a core reset in BIST");
+    endtask
+
+    // Pairs of core resets with tck running, the second one 0 to 40 cycles
+    // after the first. The first closes the view and the second comes while
+    // the view rises again and the TAP takes its valid. MBIST_STATUS must read
+    // 0 afterwards.
+    task core_resets_on_raised_view();
+      logic [TAP_MAX_BITS-1:0] captured;
+
+      for (int offset = 0; offset <= 40; offset++) begin
+        pulse_core_reset(4);
+        wait_cycles(offset);
+        pulse_core_reset(4);
+        wait_cycles(60);
+        if (offset % 10 == 0) begin
+          tap_scan_dr(MBIST_STATUS_BITS, '0, captured);
+          if (captured[MBIST_STATUS_BITS-1:0] !== '0) begin
+            fail($sformatf("MBIST_STATUS after core resets %0d cycles apart: low bits %b", offset, captured[3:0]));
+          end
+        end
+      end
+      wait_ready();
+      expect_read(ADDR_STATUS, 32'h1 << ST_READY, "STATUS after core resets on a raised view");
     endtask
 
     // Repeated words, pair halves, three-source bursts, then an overload
@@ -1604,10 +1674,11 @@ package hist_test_pkg;
 
     // Faults that the memory models plant in the bist_tap run: a port A read
     // bit in partition 0 bank 0, a port B read bit in bank 1, stuck cells in
-    // partition 0 bank 2 and partition 3 bank 2, and in the code table a
-    // stuck-at-0 cell in macros 0 and 2, two stuck-at-1 cells in macro 1, and
-    // in macro 3 a stuck-at-1 cell whose address comes after a stuck-at-0 one
-    function void expected_results(output logic [19:0] fails, output logic [8:0] addresses [20]);
+    // partition 0 bank 2 and partition 3 bank 2, and in the code table cells
+    // stuck at 0 in the first BIST run and at 1 in the second. In the second
+    // run macro 3 keeps a stuck-at-0 cell whose address comes before its
+    // stuck-at-1 one.
+    function void expected_results(input int run, output logic [19:0] fails, output logic [8:0] addresses [20]);
       fails = '0;
       for (int m = 0; m < 20; m++) begin
         addresses[m] = '0;
@@ -1620,30 +1691,28 @@ package hist_test_pkg;
       addresses[2] = 9'h063;
       fails[14] = 1'b1;
       addresses[14] = 9'h1A5;
-      fails[16] = 1'b1;
-      addresses[16] = 9'h0FF;
-      fails[17] = 1'b1;
-      addresses[17] = 9'h064;
-      fails[18] = 1'b1;
-      addresses[18] = 9'h03C;
-      fails[19] = 1'b1;
-      addresses[19] = 9'h0C3;
+      fails[19:16] = 4'hF;
+      if (run == 0) begin
+        addresses[16] = 9'h0FF;
+        addresses[17] = 9'h064;
+        addresses[18] = 9'h03C;
+        addresses[19] = 9'h007;
+      end else begin
+        addresses[16] = 9'h02D;
+        addresses[17] = 9'h064;
+        addresses[18] = 9'h090;
+        addresses[19] = 9'h0C3;
+      end
     endfunction
 
-    task test_bist_tap();
+    task tap_bist_run(input int run);
       logic [255:0] captured;
       logic [3:0] ir_captured;
       longint bist_cycles;
       realtime launch_time;
-      longint t;
       int polls;
-      int entries [5] = '{0, 1, 2, 77, 255};
       logic [19:0] fail_expected;
       logic [8:0] address_expected [20];
-
-      foreach (entries[i]) begin
-        write_random_codes(entries[i], 1);
-      end
 
       tap_launch();
       launch_time = tap_update_time;
@@ -1655,29 +1724,32 @@ package hist_test_pkg;
         polls++;
       end
       if (!captured[0]) begin
-        fail("MBIST_STATUS done never rose");
+        fail($sformatf("MBIST_STATUS done never rose in BIST run %0d", run));
         finish_test();
       end
       bist_cycles = longint'((tap_sample_time - launch_time) / core_period);
-      $display("BIST done seen after %0d polls", polls);
-      figure("bist_cycles", $sformatf("%0d", bist_cycles));
+      $display("BIST run %0d done seen after %0d polls", run, polls);
+      if (run == 0) begin
+        figure("bist_cycles", $sformatf("%0d", bist_cycles));
+      end
       if (bist_cycles >= 15000) begin
-        fail($sformatf("BIST took %0d core cycles", bist_cycles));
+        fail($sformatf("BIST run %0d took %0d core cycles", run, bist_cycles));
       end
 
       // Status with the planted faults, over the TAP and over APB
-      expected_results(fail_expected, address_expected);
+      expected_results(run, fail_expected, address_expected);
       tap_scan_dr(MBIST_STATUS_BITS, '0, captured);
       if (captured[3:0] !== 4'b1001) begin
-        fail($sformatf("MBIST_STATUS low bits %b after a run with planted faults", captured[3:0]));
+        fail($sformatf("MBIST_STATUS low bits %b after BIST run %0d with planted faults", captured[3:0], run));
       end
       if (captured[23:4] !== fail_expected) begin
-        fail($sformatf("MBIST_STATUS fail flags %h, expected %h", captured[23:4], fail_expected));
+        fail($sformatf("MBIST_STATUS fail flags %h in BIST run %0d, expected %h", captured[23:4], run,
+                       fail_expected));
       end
       for (int m = 0; m < 20; m++) begin
         if (captured[24 + 9 * m +: 9] !== address_expected[m]) begin
-          fail($sformatf("MBIST_STATUS first failing address of macro %0d is %h, expected %h", m,
-                         captured[24 + 9 * m +: 9], address_expected[m]));
+          fail($sformatf("MBIST_STATUS first failing address of macro %0d is %h in BIST run %0d, expected %h", m,
+                         captured[24 + 9 * m +: 9], run, address_expected[m]));
         end
       end
       expect_status_bit(ST_BIST_DONE, 1'b1, "BIST_DONE");
@@ -1685,15 +1757,31 @@ package hist_test_pkg;
       expect_status_bit(ST_BIST_BUSY, 1'b0, "BIST_BUSY");
       for (int m = 0; m < 20; m++) begin
         expect_read(ADDR_BIST_RESULT + 12'(4 * m), {fail_expected[m], 22'd0, address_expected[m]},
-                    $sformatf("BIST_RESULT%0d", m));
+                    $sformatf("BIST_RESULT%0d after BIST run %0d", m, run));
       end
+    endtask
+
+    task test_bist_tap();
+      longint t;
+      int entries [5] = '{0, 1, 2, 77, 255};
+
+      foreach (entries[i]) begin
+        write_random_codes(entries[i], 1);
+      end
+
+      tap_bist_run(0);
 
       // The drop counters share the settings bus with the failing addresses
       expect_no_drops();
 
-      // Code table and histograms read zero, apart from the three entries with stuck-at-1 cells
+      // Second run with the code-table faults of the other polarity
+      tap_bist_run(1);
+
+      // Code table and histograms read zero, apart from the entries with stuck-at-1 cells
       bist_erased_codes();
+      model.code_known[8'h2D] = 1'b0;
       model.code_known[8'h64] = 1'b0;
+      model.code_known[8'h90] = 1'b0;
       model.code_known[8'hB4] = 1'b0;
       model.code_known[8'hC3] = 1'b0;
       foreach (entries[i]) begin

@@ -26,16 +26,19 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
   logic [63:0] memory [256];
 
   // Planted faults
-  // In the bist_tap run code-table macro 0 has one cell stuck at 0, macro 1
-  // two cells stuck at 1, macro 2 one cell stuck at 0, and macro 3 a cell
-  // stuck at 1 above one stuck at 0. Two cells are needed to tell the first
+  // In the bist_tap run every code-table macro has cells that read 0 where 1
+  // was written in the first BIST run, and cells that read 1 in the second,
+  // with macro 3 keeping a stuck-at-0 cell under its stuck-at-1 one. The BIST
+  // result holds only the first failure, so one run can check only one
+  // polarity of a macro's compare. Two cells are needed to tell the first
   // failing address from the last, or from the lowest. The run is named by its
   // +test plusarg and the macro by its own path, because a testbench may not
   // reach into the design.
-  logic [1:0] fault_on;
-  logic [7:0] fault_address [2];
-  logic [5:0] fault_bit [2];
-  logic [1:0] fault_value;
+  logic [1:0] fault_on [2];
+  logic [7:0] fault_address [2][2];
+  logic [5:0] fault_bit [2][2];
+  logic [1:0] fault_value [2];
+  int         bist_runs;
 
   function automatic bit path_has(string path, string part);
     for (int i = 0; i + part.len() <= path.len(); i++) begin
@@ -46,52 +49,63 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
     return 1'b0;
   endfunction
 
+  function automatic void plant(int run, int k, logic [7:0] address, int position, logic value);
+    fault_on[run][k] = 1'b1;
+    fault_address[run][k] = address;
+    fault_bit[run][k] = 6'(position);
+    fault_value[run][k] = value;
+  endfunction
+
   initial begin
-    string run;
+    string test;
     string path;
-    fault_on = '0;
-    fault_value = '0;
-    for (int k = 0; k < 2; k++) begin
-      fault_address[k] = '0;
-      fault_bit[k] = '0;
+    bist_runs = 0;
+    for (int run = 0; run < 2; run++) begin
+      fault_on[run] = '0;
+      fault_value[run] = '0;
+      for (int k = 0; k < 2; k++) begin
+        fault_address[run][k] = '0;
+        fault_bit[run][k] = '0;
+      end
     end
     path = $sformatf("%m");
-    if ($value$plusargs("test=%s", run) && run == "bist_tap") begin
+    if ($value$plusargs("test=%s", test) && test == "bist_tap") begin
       if (path_has(path, "g_macro[0]")) begin
-        fault_on = 2'b01;
-        fault_address[0] = 8'hFF;
-        fault_bit[0] = 63;
+        plant(0, 0, 8'hFF, 63, 1'b0);
+        plant(1, 0, 8'h2D, 6, 1'b1);
       end
       if (path_has(path, "g_macro[1]")) begin
-        fault_on = 2'b11;
-        fault_value = 2'b11;
-        fault_address[0] = 8'h64;
-        fault_bit[0] = 9;
-        fault_address[1] = 8'hB4;
-        fault_bit[1] = 44;
+        plant(0, 0, 8'hB4, 44, 1'b0);
+        plant(0, 1, 8'h64, 9, 1'b0);
+        plant(1, 0, 8'hB4, 44, 1'b1);
+        plant(1, 1, 8'h64, 9, 1'b1);
       end
       if (path_has(path, "g_macro[2]")) begin
-        fault_on = 2'b01;
-        fault_address[0] = 8'h3C;
-        fault_bit[0] = 17;
+        plant(0, 0, 8'h3C, 17, 1'b0);
+        plant(1, 0, 8'h90, 50, 1'b1);
       end
       if (path_has(path, "g_macro[3]")) begin
-        fault_on = 2'b11;
-        fault_value = 2'b01;
-        fault_address[0] = 8'hC3;
-        fault_bit[0] = 38;
-        fault_address[1] = 8'h07;
-        fault_bit[1] = 2;
+        plant(0, 0, 8'hC3, 38, 1'b0);
+        plant(0, 1, 8'h07, 2, 1'b0);
+        plant(1, 0, 8'hC3, 38, 1'b1);
+        plant(1, 1, 8'h07, 2, 1'b0);
       end
     end
   end
 
+  // BIST run count
+  always @(posedge A_BIST_EN) begin
+    bist_runs <= bist_runs + 1;
+  end
+
   function automatic logic [63:0] seen(logic [63:0] word, logic [7:0] address);
     logic [63:0] result;
+    int run;
     result = word;
+    run = bist_runs > 1 ? 1 : 0;
     for (int k = 0; k < 2; k++) begin
-      if (fault_on[k] && address == fault_address[k]) begin
-        result[fault_bit[k]] = fault_value[k];
+      if (fault_on[run][k] && address == fault_address[run][k]) begin
+        result[fault_bit[run][k]] = fault_value[run][k];
       end
     end
     return result;
