@@ -379,7 +379,10 @@ APB                    core-side accesses end with PSLVERR and PRDATA 0, an
                        access waiting for the core included, and ID still
                        answers
 TAP                    keeps running, MBIST_STATUS reads 0 within 8 tck
-                       cycles after the core leaves reset
+                       cycles after the core leaves reset. A status view
+                       that is raised but not yet acknowledged stays until
+                       the TAP acknowledges it, so with tck stopped through
+                       the reset the first capture after it shows that view
 =====================  ========================================================
 
 An APB access whose setup cycle begins 12 or more pclk cycles after
