@@ -61,3 +61,63 @@ copy of the reference model that wraps instead fails it (12 errors, the first
 sign-off run on 7197ac4 the top's coverage reached 98.5% of lines and 96.4%
 of branches, and its mutant check caught 30 of 30 and 18 of 20 in control,
 with the same two survivors as before.
+
+Code-table compare and the TAP view over a core reset
+-----------------------------------------------------
+
+A later draw of the top left two mutants that no test answered:
+
+* ``rtl/top_mbist.sv:271``, bit 1 of ``~code_ones_q`` stuck at 0, so code-table
+  macro 1 never flags a cell that reads 0 where 1 was written. Macro 1 had
+  only stuck-at-1 cells, and March C- reads every zero before any one, so its
+  first failure never came from the ones compare. Macro 3 hid the same
+  mutant for bit 3 behind its stuck-at-1 cell.
+* ``rtl/sync_2ff.sv:13``, ``u_regs.u_tap_reset_sync.q`` stuck at 0, so the
+  core takes the TAP for held in reset and a core reset closes a raised view
+  at once. No run reset the core while the view was raised, and with tck
+  running the TAP acknowledges so soon that no capture shows the difference.
+
+The ``bist_tap`` run now launches BIST twice. The first run has only
+stuck-at-0 cells in the code table and the second only stuck-at-1 cells, with
+macro 3 keeping a stuck-at-0 cell below its stuck-at-1 one, so each compare
+polarity of every code-table macro decides a fail flag or a first failing
+address (``tb/README.rst``). The ``tap`` run stops tck so that a raised view
+is still unacknowledged when the core is reset, and the first capture after
+tck resumes must show that view (busy and refused, ``0110``). It then sweeps
+41 pairs of core resets with tck running. A probe bound into the design in
+our own builds only asserts that the view is never loaded while the TAP's
+valid synchronizer holds a 1. On the RTL it stayed silent and counted 9 core
+resets that met a raised view with the valid in flight.
+
+The mutant check on 86e077f (``--only mutants -j 3``, 919 s) caught both. Its
+draw is the earlier one but for mutant 22, whose line in the reset
+synchronizer has changed since, and which both checks caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all, before
+     - all, after
+     - control, before
+     - control, after
+   * - hist_top
+     - 28 / 30
+     - 30 / 30
+     - 18 / 20
+     - 18 / 20
+
+Mutant 14 now fails ``test=bist_tap`` and mutant 18 ``test=tap``. The two
+control survivors are the ones described above (92 and 106, a lost reset of
+``score_valid`` and of ``flight_q``), and no mutant caught before survives.
+The ``tap`` run grew from 5,800 to 19,100 core cycles and ``bist_tap`` from
+19,800 to 32,100.
+
+Both mutants were also applied by hand to a copy of the RTL under build/ and
+run with ``files.f``, probe included. With mutant 18 the ``tap`` run failed
+with "first MBIST_STATUS after a core reset under a raised view: low bits
+0000", and in the sweep the probe fired with "view loaded while the TAP valid
+synchronizer holds 10". With mutant 14 ``bist_tap`` failed with
+"MBIST_STATUS fail flags d4007 in BIST run 0, expected f4007". The top's
+testbench passed all 12 runs through ``make bench`` (263 s with its build),
+and so did the partition's.
