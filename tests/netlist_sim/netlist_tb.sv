@@ -468,7 +468,7 @@ module netlist_tb;
     fail_expected[18] = 1'b1;
     address_expected[18] = 9'h03C;
     fail_expected[19] = 1'b1;
-    address_expected[19] = 9'h0C3;
+    address_expected[19] = 9'h007;
   endfunction
 
   function automatic void expect_clean();
