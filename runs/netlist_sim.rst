@@ -37,9 +37,9 @@ enters Update-DR to the poll that saw done (``FIGURE bist_tap_cycles 10331``),
 against a limit of 15,000. The RTL bench measures 10,314 on its own bench,
 whose poll falls at a different tck edge. From APB, the launch's write to the
 read that saw BIST_DONE took 10,284 cycles. With planted faults, macros 0, 1,
-2, 14, 17 and 18 reported their fail flags and first failing addresses (0x0AA,
-0x155, 0x063, 0x1A5, 0x064 and 0x03C) through the TAP and APB, and the other
-14 passed.
+2, 14 and 16 to 19 reported their fail flags and first failing addresses
+(0x0AA, 0x155, 0x063, 0x1A5, 0x0FF, 0x064, 0x03C and 0x0C3) through the TAP
+and APB, and the other 12 passed. The planted-fault case checks six of them.
 
 The random start draws every flop and SRAM word of ``hist_top`` once. The
 simulator then runs the design in two states, about 50 times slower than from
@@ -109,6 +109,54 @@ none yet.
 The netlists of 7197ac4 predate the change, so the four runs from X must be
 repeated on the netlists of the next layout. ``netlist_sim/x`` stays in
 ``signoff/pending`` until they pass.
+
+Runs from X after the view-reset fix
+------------------------------------
+
+On the netlists of e506c32, which hold the view-reset fix, the four runs
+from X still failed on every read of MBIST_STATUS. A probe on the top's
+netlist showed why. The TAP's copy of the view valid (``u_tap.u_valid_sync``)
+has no reset, by design, and becomes known only two tck edges after the
+core's flag. The bench released the core reset after ten core cycles (78 ns),
+when only one tck edge had passed. The core then left reset with an unknown
+acknowledge, ``view_load`` and ``view_stale_q`` went unknown, and the view
+stayed unknown for the rest of the run:
+
+::
+
+   90000 rst=1 tap_trst=1 state=00 valid=0 ack=x trstsync=0 stale=1
+   98000 rst=1 tap_trst=1 state=0x valid=x ack=0 trstsync=1 stale=x
+
+In silicon the acknowledge is 0 or 1, and either value leads to a closed and
+reloaded view, which is what the runs from a random state show. The RTL
+passes from X only because an unknown ``if`` condition takes the else
+branch there. The bench now holds all three resets for four tck periods, so
+the acknowledge is known when the core leaves reset. No design file changed.
+
+=================  ===============  ========  ===========  ========
+run                start            result    core cycles  run time
+=================  ===============  ========  ===========  ========
+``bist_tap``       X                PASS      14,726       3 s
+``bist_faults``    X                PASS      14,726       2 s
+``bist_apb``       X                PASS      18,154       3 s
+``tap``            X                PASS      25,420       3 s
+``bist_tap``       random, seed 1   PASS      14,726       203 s
+``tap``            random, seed 1   PASS      25,420       345 s
+planted faults     X                caught    14,726       3 s
+=================  ===============  ========  ===========  ========
+
+BIST from the TAP still takes 10,331 core cycles from Update-DR to done. The
+runs are 25 to 38 cycles longer than before because of the longer reset.
+``make signoff`` and CI now run all four from X and the planted-fault case
+from X. ``make signoff`` also runs all four from a random state, and CI only
+``bist_tap``, which fits its time.
+
+The testbench's code-table SRAM model now plants only stuck-at-0 cells in
+the first BIST run (the second run of the RTL bench checks the other
+polarity). In the whole-netlist runs, which launch once, the planted faults
+are then reported in macros 0, 1, 2 and 14 of the partitions and in all four
+code-table macros 16 to 19, at first failing addresses 0x0AA, 0x155, 0x063,
+0x1A5, 0x0FF, 0x064, 0x03C and 0x007.
 
 Not covered
 -----------
