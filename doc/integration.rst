@@ -125,23 +125,24 @@ under the spine, the APB and readout pins the north edge, and the fire,
 scan, test and TAP pins the west edge beside the channel.
 
 The layout holds filler cells but no metal or Activ fill, so the chip's fill
-must also cover the block. The kit's density deck on the block's GDS of
-7197ac4, the larger outline before the present one, gave the figures below.
-The deck was not run again on the present layout, so they stand as an
-estimate:
+must also cover the block. The kit's density deck (``run_drc.py
+--density_only``, 40 minutes on two threads) on the top's merged GDS of
+e506c32 from a clean build gave the figures below. Without fill the block
+breaks the minimum density rules of Activ, Metal1 to Metal5 and both top
+metals (AFil.g, M1.j to M5.j, M2Fil.h to M5Fil.h, TM1.c and TM2.c):
 
 =============  ==========  ===========
 layer          density     kit's range
 =============  ==========  ===========
-Activ          34.4%       35 to 55%
-GatPoly        18.6%       at least 15%
-Metal1         30.2%       35 to 60%
-Metal2         20.1%       35 to 60%
-Metal3         24.4%       35 to 60%
-Metal4         23.9%       35 to 60%
-Metal5         13.8%       35 to 60%
-TopMetal1      10.8%       25 to 70%
-TopMetal2      9.7%        25 to 70%
+Activ          34.7%       35 to 55%
+GatPoly        18.0%       at least 15%
+Metal1         31.1%       35 to 60%
+Metal2         21.8%       35 to 60%
+Metal3         26.0%       35 to 60%
+Metal4         26.2%       35 to 60%
+Metal5         14.1%       35 to 60%
+TopMetal1      11.4%       25 to 70%
+TopMetal2      10.0%       25 to 70%
 =============  ==========  ===========
 
 Every input of the block has a diode beside its pin, so the chip may bring
