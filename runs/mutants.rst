@@ -61,3 +61,81 @@ copy of the reference model that wraps instead fails it (12 errors, the first
 sign-off run on 7197ac4 the top's coverage reached 98.5% of lines and 96.4%
 of branches, and its mutant check caught 30 of 30 and 18 of 20 in control,
 with the same two survivors as before.
+
+Partition survivors on 3a4e770
+------------------------------
+
+The partition's mutant check on 3a4e770 (``signoff run
+signoff/hist_part.toml --only mutants -j 3``) caught 29 of 30 mutants over
+all modules and 18 of 20 in control, against bars of 26 and 14, in 565 s::
+
+   PASS  mutants      2 of 2 items passed, 565 s
+     survivor 13 (all): rtl/part_matcher.sv:201: bit 2 of a constant inverted in
+       'eligible_q <= '0;', in the logic of g_matcher[3].u_matcher.eligible_q
+     survivor 93 (control): rtl/part_bank.sv:229: 'grant & ~grant_forward' stuck
+       at 1, in the logic of g_bank[1].u_bank.a_men_q
+     survivor 105 (control): rtl/part_regs.sv:50: u_regs.reg_wr stuck at 1 as the
+       condition of 'end else if (reg_wr) begin', in the logic of u_regs.range_offset
+
+None of the three can show at the top's pins within the specification, so
+the bench got no new test and the counts stand. The benches of both levels
+passed on the same commit (15 of 15 items for the partition, 17 of 17 for
+the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - commit
+     - all
+     - control
+     - survivors
+   * - hist_part
+     - 3a4e770
+     - 29 / 30
+     - 18 / 20
+     - 13, 93, 105
+
+Survivor 13 resets matcher 3's eligibility flags to 5'b00100, so the own
+emitter looks eligible from the first reset edge until the first edge after
+the release. The flags reach two places. In the owner stage a candidate
+passes only when its ``score_q`` is at least ``required``, which is never
+below 1. ``score_q`` has no reset, but it loads ``score`` at every edge,
+and ``score`` is 0 from the first reset edge on, because that edge clears
+the history's ``entry_valid`` and no pair is live after it. A passing score
+caught by the first reset edge is overwritten by the second, and the owner
+stage sees 0 while the flags are wrong. The partition's reset is the pin
+through the top's two-flop synchronizer and one more flop, so the pin's
+4-cycle minimum gives the partition 3 or more reset edges, where 2 are
+enough. The other place is ``matcher_idle``, which the wrong flag holds low
+in reset, and with it ``part_empty``. The sequencer reads ``part_empty``
+only in its drain state. After a core reset it stays idle until RUN is
+written and the banks' 512-cycle clear is done, and the flags are right
+again from the partition's first edge out of reset.
+
+Only a one-edge partition reset would let a stale passing score through.
+To check the argument we built the bench on a scratch copy of the RTL with
+the mutant put in by hand and a probe in every matcher, and ran
+``resets``, ``range_edges`` and ``bist_refuse``. All three passed. At the
+core reset in traffic of ``resets`` three matchers loaded a nonzero score
+at the first reset edge, and at all 14 releases of the three runs every
+``score_q`` of the 32 matchers was 0 and no candidate passed.
+
+Survivor 93 enables port A in every cycle outside BIST. The extra reads are
+of the granted word of a forwarded hit, and of word 0 in every cycle
+without a grant or a readout read. Their data reach only ``a_dout_q``,
+which the merge stage uses only for a granted word that is not forwarded,
+the readout only in the cycles its flight pipeline marks, and the BIST
+compare only in BIST, when ``bist_hold`` holds the enable low. This is the
+case of port A reads whose data nothing uses. The bank's assertion against
+a read and a write of one word at one edge would fire in the first cycle of
+the post-reset clear, where both ports address word 0, but the mutant check
+simulates a Yosys netlist of the partition, which keeps no assertions.
+
+Survivor 105 loads RANGE_OFFSET whenever the settings bus addresses it,
+without the write strobe. The top sets ``reg_addr`` to the range offset
+only for a RANGE_OFFSET write, with the written value on ``reg_wdata``.
+Otherwise ``reg_wdata`` changes only in a MATCH write or a drop counter
+access, and both move ``reg_addr`` away. So the register is only reloaded
+with the value it holds, as explained above. A core reset changes nothing
+here, because the top's registers clear one edge before the partition's.
