@@ -139,3 +139,9 @@ Otherwise ``reg_wdata`` changes only in a MATCH write or a drop counter
 access, and both move ``reg_addr`` away. So the register is only reloaded
 with the value it holds, as explained above. A core reset changes nothing
 here, because the top's registers clear one edge before the partition's.
+
+The top's mutant check on the same commit caught 28 of 30 and 18 of 20 in
+control, in 1048 s. Its control survivors are 92 and 106, two lost
+synchronous resets in the partition (``score_valid`` of matcher 0 and
+``flight_q`` of the readout), which are the flops that clear themselves
+within a few edges. Survivors 14 and 18 have no better test yet.
