@@ -510,8 +510,10 @@ the cases below.
        core reset closes the view from any state while that copy shows the
        TAP reset asserted too. Otherwise a raised view stays raised until
        it is acknowledged, as before.
-     - the four whole-netlist runs on the RTL from X; open: the same runs
-       on the next layout's netlists (``netlist_sim/x`` in the pending list)
+     - the four whole-netlist runs on the RTL from X, and on the netlists
+       of 2a364c3 from X once the bench holds the resets for four tck
+       periods (``runs/netlist_sim.rst``); the ``tap`` run's core reset
+       under a raised view with tck stopped
 
 We worked these cases through the handshake. The figures assume the 50 ns
 ``tap_tck`` period, which is longer than the three core cycles (23.4 ns) that

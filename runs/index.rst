@@ -229,3 +229,33 @@ the standard-cell area with scan flops, SRAMs excluded.
      - 104 at global route, none after routing
      - 0
      - 363,320 (top's own)
+   * - `release candidate <release.rst>`_
+     - 2a364c3
+     - hist_part
+     - whole sign-off run with the release bars, clean build; SIGNOFF PASS
+     - +0.450
+     - 0
+     - +0.080
+     - none after routing
+     - 0
+     - 507,020
+   * - `release candidate <release.rst>`_
+     - 2a364c3
+     - hist_top
+     - whole sign-off run with the release bars, same build; SIGNOFF PASS
+     - +0.572
+     - 0
+     - +0.066
+     - none after routing
+     - 0
+     - 363,320 (top's own)
+   * - `mutants <mutants.rst>`_
+     - 86e077f
+     - hist_top
+     - mutant check; 30 of 30 and 18 of 20 in control
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured

@@ -145,7 +145,10 @@ run                start            result    core cycles  run time
 planted faults     X                caught    14,726       3 s
 =================  ===============  ========  ===========  ========
 
-BIST from the TAP still takes 10,331 core cycles from Update-DR to done. The
+On the release candidate's build of 2a364c3, whose layout is that of
+e506c32, all four runs from X, all four from a random state and the
+planted-fault case passed again (``runs/release.rst``). BIST from the TAP
+still takes 10,331 core cycles from Update-DR to done. The
 runs are 25 to 38 cycles longer than before because of the longer reset.
 ``make signoff`` and CI now run all four from X and the planted-fault case
 from X. ``make signoff`` also runs all four from a random state, and CI only

@@ -1,0 +1,119 @@
+Release 1.0
+===========
+
+Release candidate on 2a364c3
+----------------------------
+
+Both levels were built from a fresh clone of 2a364c3 into an empty build
+folder, with four threads for every layout step, and then judged by
+``signoff run --release`` at each level, the partition first, with ten
+threads. The release bars allow nothing open. Our own checks ran on the same
+build. The layout is the one of e506c32: no file that a layout step reads
+has changed since, and the top's picture drawn from this build is identical
+to the one in ``doc/images``.
+
+One slip is recorded here because it cost a run. Our own checks were first
+started with two threads. Every layout stamp holds the thread count, so
+make rebuilt both layouts with two threads while the top's sign-off run was
+reading them, and that run failed its ``levels`` check ("no run of its own
+has judged this GDS") and its power record (33.2 mW, the partitions'
+power missing). Both layouts were then rebuilt with four threads, which
+gives the same layout as before, and both levels were judged again. Every
+figure below is from the second pass.
+
+Partition (excerpt)::
+
+   PASS  slack        60 of 60 items passed, 410 s
+   PASS  bench        15 of 15 items passed, 520 s
+   PASS  lvs          10 of 10 items passed, 581 s
+   PASS  drc          3 of 3 items passed, 908 s
+   PASS  gatesim      24 of 24 items passed, 919 s
+   PASS  mutants      2 of 2 items passed, 1003 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS hist_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Top, on the partition's run of the same build (excerpt)::
+
+   PASS  slack        114 of 114 items passed, 519 s
+   PASS  bench        17 of 17 items passed, 636 s
+   PASS  power        5 of 5 items passed, 745 s
+           note: each hist_part counts with the 30.59 mW of its own run
+   PASS  ir           2 of 2 items passed, 834 s
+   PASS  drc          3 of 3 items passed, 844 s
+   PASS  lvs          11 of 11 items passed, 883 s
+   PASS  mutants      2 of 2 items passed, 1308 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS hist_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's mutant check caught 30 of 30 mutants over all modules and 18 of 20
+in control. Mutants 14 and 18 are caught by the tests added since
+(``runs/mutants.rst``), and the two control survivors are 92 and 106. Both
+runs' figures are within the record's tolerances (``runs/signoff.csv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - hist_part
+     - hist_top
+   * - setup slack at slow
+     - +0.450 ns
+     - +0.572 ns
+   * - hold slack at fast
+     - +0.080 ns
+     - +0.066 ns
+   * - cells at synthesis
+     - 23,551
+     - 12,152
+   * - die area
+     - 1.373 mm2
+     - 6.922 mm2
+   * - power on the sustained workload
+     - 30.6 mW
+     - 155.6 mW, partitions included
+   * - static IR drop, VDD and VSS
+     - 0.08% and 0.10%
+     - 0.68% and 0.68%
+   * - run time with ten threads
+     - 15 min
+     - 22 min
+
+Our own checks on the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan check, both levels
+     - pass; the top's own rows start at 59.96%, the one open row
+   * - scan shift, both levels
+     - pass, 24 chains of 844 to 845 flops at the top, 6 of 704 in the
+       partition
+   * - four-state, RTL and final netlists, with its bad case
+     - pass
+   * - whole-netlist runs from X, with the planted-fault case
+     - pass: bist_tap, bist_faults, bist_apb and tap, 5 to 7 s each; the
+       planted faults are caught
+   * - whole-netlist runs from a random start state
+     - pass: bist_tap 189 s, bist_faults 242 s, bist_apb 312 s, tap 372 s;
+       BIST from the TAP takes 10,331 core cycles from Update-DR to done
+   * - flat timing, slow and fast, every mode
+     - pass: setup +0.445 ns at slow, hold +0.066 ns at fast
+   * - strict antenna
+     - pass, 31 rules and 0 markers on the top's merged GDS, in 36 minutes
+   * - hand-off set
+     - pass, 20 files; the dies of the LEFs and GDS agree (3,317.28 x
+       2,086.56 um and 1,386.24 x 990.36 um), 24 chains of 20,264 flops
+
+The release run
+---------------
+
+The README's table and the list of limitations take their figures from this
+candidate. The release run repeats ``make signoff THREADS=4
+SIGNOFF_THREADS=10 SIGNOFF_RELEASE=--release`` in one call, on a fresh clone
+of the commit that adds this record, into an empty build folder. Version 1.0
+is tagged on that commit only if both levels pass again with the same
+figures and every own check passes.
