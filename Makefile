@@ -445,6 +445,25 @@ four-state-case:
 		|| { echo "readout valid without reset: '$$line' not reported"; exit 1; }; done < $(FOUR_STATE_CASE).expected
 	@echo "readout valid without reset: caught"
 
+# Wait states of code-table accesses
+# A probe counts the pclk cycles without PREADY of every access to the code
+# table's data words in each run of the RTL testbench. A run that fails or
+# sees no such access makes the target fail.
+WAIT_RUNS := apb_code backpressure bist_refuse bist_tap bursts crossings long_period range_edges \
+	readout resets workload
+
+apb-waits:
+	@mkdir -p build/apb_waits
+	@for run in $(WAIT_RUNS); do \
+		$(SIMULATE_NETLIST) -f tb/files.f tests/apb_waits/wait_probe.sv --top hist_tb --top wait_probe \
+			+test=$$run > build/apb_waits/$$run.log 2>&1; \
+		grep -q '^BENCH PASS' build/apb_waits/$$run.log || { echo "$$run: no BENCH PASS"; exit 1; }; \
+		line=$$(grep '^CODE TABLE WAITS' build/apb_waits/$$run.log); echo "$$run: $$line"; \
+		case "$$line" in *" 0 accesses"*|"") echo "$$run: no code-table access seen"; exit 1;; esac; \
+	done
+	@cat build/apb_waits/*.log | awk '/^CODE TABLE WAITS/ {n += $$4; if (lo == "" || $$6 < lo) lo = $$6; if ($$8 > hi) hi = $$8} \
+		END {printf "FIGURE code_table_accesses %d\nFIGURE code_table_wait_states %d to %d\n", n, lo, hi}'
+
 # Simulation of the whole final netlist
 # The top's final netlist runs with the partition's, not its RTL, and with the
 # SRAM models, driven only at the pins of hist_top. NETLIST_BUILD may name
