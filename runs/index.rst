@@ -259,3 +259,13 @@ the standard-cell area with scan flops, SRAMs excluded.
      - not run
      - not run
      - not measured
+   * - `release run <release.rst>`_
+     - 7e43d47
+     - both
+     - ``make signoff`` with the release bars, clean build; SIGNOFF PASS at both levels, tagged v1.0
+     - +0.450 / +0.572
+     - 0
+     - +0.080 / +0.066
+     - none after routing
+     - 0
+     - 507,020 / 363,320

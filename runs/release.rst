@@ -111,9 +111,35 @@ Our own checks on the same build:
 The release run
 ---------------
 
-The README's table and the list of limitations take their figures from this
-candidate. The release run repeats ``make signoff THREADS=4
+The README's table and the list of limitations took their figures from the
+candidate. The release run repeated ``make signoff THREADS=4
 SIGNOFF_THREADS=10 SIGNOFF_RELEASE=--release`` in one call, on a fresh clone
-of the commit that adds this record, into an empty build folder. Version 1.0
-is tagged on that commit only if both levels pass again with the same
-figures and every own check passes.
+of 7e43d47, the commit that adds the candidate's record, into an empty
+build folder with an empty HOME. It ended with exit status 0 after 5,624 s
+(1 h 34 min), and left the clone's files unchanged::
+
+   SIGNOFF PASS hist_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS hist_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SCAN SHIFT PASS: 24 chains, 844 to 845 flops, 1706 cycles
+   NETLIST SIM PASS: run bist_tap from x, 14726 core cycles
+   NETLIST SIM PASS: run tap from random, 25420 core cycles
+   planted faults: caught
+   FLAT TIMING PASS: 5 modes at the fast corner
+   STRICT ANTENNA PASS
+   HANDOFF PASS: 20 files
+   make signoff rc 0, 5624 s
+
+Both sign-off runs printed the candidate's figures digit for digit (setup
++0.44985 and +0.57217 ns, hold +0.079986 and +0.066348 ns, 30.594 and
+155.57 mW, 23,551 and 12,152 cells), and so did the own checks (flat setup
++0.445 ns at slow and hold +0.066 ns at fast, BIST from the TAP 10,331
+cycles, and the floorplan check's 60.0% and 63.6% starting utilization,
+which it now prints to two decimals, 59.96% and 63.58%, on the same
+layouts). Every figure of the README's
+table is therefore also the release run's. The whole-netlist runs from a
+random state took 177 to 288 s each, against 189 to 372 s on the candidate's
+build, which shared the machine with other runs.
+
+Version 1.0 is tagged on 7e43d47. The top's starting utilization is the one
+open row (``signoff/pending``), and the release bars of ``signoff`` do not
+judge it.

@@ -351,7 +351,7 @@ def main():
         start = 100.0 * cell_area(read_def(args.start)["components"]) / row_area
         target = float(settings["core_utilization"])
         report.check("utilization", abs(start - target) <= START_TOLERANCE,
-                     "starting %.1f%%, target %.1f%% +- %.0f" % (start, target, START_TOLERANCE))
+                     "starting %.2f%%, target %.1f%% +- %.0f" % (start, target, START_TOLERANCE))
 
     # keep-outs
     boxes = {name: macro_box(component, lefs[component["master"]]) for name, component in macros.items()}
