@@ -222,7 +222,9 @@ way, from the requirements and the plan alone, with the layout's figures.
      - serious
      - At 1.6:1 the partitions must come down to 991 um, which needs about
        7% less partition cell area or a lower history depth.
-     - open: ``floorplan/hist_top/outline`` in the pending list
+     - closed: the die is 6.922 mm2 at 1.590:1 since the spine and storage
+       cuts (``runs/spine_attempt.rst``, ``runs/partition_area.rst``), and
+       the floorplan check's outline row passes in the release run
    * - i
      - The move and the TopMetal1 setting were measured together in one
        placement seed, and the -0.64 ns change in slack lies inside the
