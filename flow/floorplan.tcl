@@ -79,12 +79,13 @@ if {$level eq "hist_part"} {
   set part_strap_first [lindex $strap_centers 0]
   set part_strap_pitch [expr {[lindex $strap_centers 1] - $part_strap_first}]
 
-  # Partition 3 is partition 0 mirrored, so its straps land on the same
-  # lattice only if the two origins are a whole strap pitch apart. The
-  # spine takes up the difference.
-  set spine_width [expr {ceil(($part_width + $spine_width_min) / $part_strap_pitch) \
-    * $part_strap_pitch - $part_width}]
+  # Partition 3 is partition 0 mirrored, so its straps land on the top's
+  # lattice only if the pattern is symmetric about the die's centre line.
   set core_width [expr {2 * $part_width + $spine_width}]
+  set lattice_error [expr {fmod($core_width - 2 * $part_strap_first, $part_strap_pitch)}]
+  if {min($lattice_error, $part_strap_pitch - $lattice_error) > 0.005} {
+    error [format "east partitions' straps lie %.2f um off the top's lattice" $lattice_error]
+  }
   set core_height [expr {2 * $part_height + $channel_height}]
   set margin_x [expr {ceil($ring_margin / 0.48) * 0.48}]
   set margin_y [expr {ceil($ring_margin / 3.78) * 3.78}]
@@ -375,9 +376,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 if {$level eq "hist_part"} {
-  # VDD straps are centred on W / 2 modulo the pitch, so the pattern
-  # mirrors onto its own lattice about the centre line.
-  set strap_offset [expr {fmod($die_width, $strap_pitch) / 2.0 - $core_x0}]
+  set strap_offset [expr {fmod($strap_axis, $strap_pitch) - $core_x0}]
   if {$strap_offset < 0} {
     set strap_offset [expr {$strap_offset + $strap_pitch}]
   }

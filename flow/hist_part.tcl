@@ -23,7 +23,7 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # floorplan
 # The width is two bank SRAMs side by side and the margins. The height is
 # the two SRAM strips plus a logic band sized for 63% utilization.
-set die_width 1386.24
+set die_width 1392.48
 set die_height 990.36
 set core_margin {3.78 3.78 4.80 4.80}
 set core_utilization 63.0
@@ -71,8 +71,11 @@ set pin_groups_north {
 
 # grid
 # TopMetal1 straps are the supply pins. VDD and VSS alternate at half the
-# pitch, and the pattern is symmetric about the partition's centre line, so
-# the mirrored copies put their straps on the same tracks as the others.
+# pitch, and a VDD strap lies on the top's centre line, 1,625.52 um east of
+# the west partitions' origin. The pattern is then symmetric about that
+# line, so the mirrored copies land on the same lattice whatever the
+# spine's width, as long as the die stays centred there.
+set strap_axis 1625.52
 set rail_width 0.44
 set strap_width 2.20
 set strap_pitch 50.40

@@ -32,9 +32,9 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # sits in the margin around it.
 set ring_margin 33.0
 # The spine's width is set by the wires that pass the code table columns,
-# not by its cells. The strap lattice allows 478.56 um or 528.96 um here,
-# and only the narrower one gives the 1.6:1 outline within 7 mm2.
-set spine_width_min 475.0
+# not by its cells, and it may take any multiple of the site width, since
+# the partitions' straps are symmetric about the die's centre line.
+set spine_width 466.08
 set channel_height 37.80
 set core_utilization 63.0
 
@@ -68,7 +68,7 @@ set macro_halo 10.0
 # its emitter's code byte, because its compare reads eight shot code bits and
 # the pin takes one wire. The read data of a column pair is held beside its
 # west column.
-set code_region_depth 60.0
+set code_region_depth 30.0
 set code_region_members {
   u_code_table\.code_dout_q   64
   u_sequencer\.shot_code_q    64

@@ -8,10 +8,12 @@ import re
 import subprocess
 import sys
 
-# Starting utilization may sit this far from the target, and repair may take
-# the placed design up to the ceiling, beyond which routing was seen to fail.
-START_TOLERANCE = 3.0
-PLACED_CEILING = 72.0
+# Starting utilization may sit this far from the target. Repair, the clock
+# tree, hold buffers and the diodes at the partitions' pins add about ten
+# points at the top, which routed without a violation at 73.5%, so the
+# placed ceiling stands a little above that.
+START_TOLERANCE = 1.0
+PLACED_CEILING = 75.0
 ROUTING_LIMIT = {"hist_part": "TopMetal1", "hist_top": "TopMetal2"}
 DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
               "MX": "FS", "MY": "FN", "MXR90": "FW", "MYR90": "FE"}
