@@ -526,7 +526,6 @@ FLAT_INPUTS := PART_NETLIST=build/hist_part/$(LAST_STEP_hist_part).v TOP_NETLIST
 	PART_SPEF_ESTIMATE=build/flat_timing/hist_part_estimate.spef TOP_SPEF_ESTIMATE=build/flat_timing/hist_top_estimate.spef \
 	MODES="$(MODES_hist_top)" THREADS=$(THREADS)
 FLAT_ESTIMATES := $(if $(filter 1,$(FLAT_ESTIMATE)),build/flat_timing/hist_part_estimate.spef build/flat_timing/hist_top_estimate.spef)
-FLAT_CASE := tests/cases/flat_timing/top_spef_in_partition
 
 build/flat_timing/%_estimate.spef: build/%/$$(LAST_STEP_$$*).odb scripts/estimate_parasitics.tcl
 	@mkdir -p $(@D)
@@ -549,19 +548,25 @@ flat-timing: $(FLAT_ESTIMATES) $(PART_LIBS)
 			|| echo "top constraints at the $$corner corner not resolved, see build/flat_timing/constraints_$$corner.log"; \
 		env $(FLAT_INPUTS) ESTIMATE=$(FLAT_ESTIMATE) CORNER=$$corner REPORT_DIR=build/flat_timing TOP_SDC_DIR=$(TOP_SDC_DIR) \
 			$(LAYOUT_SESSION) scripts/flat_timing.tcl > build/flat_timing/$$corner.log 2>&1 || status=1; \
-		grep -h '^flat timing\|^parasitics\|^FLAT TIMING' build/flat_timing/$$corner.log; \
+		grep -h '^flat timing\|^parasitics\|^unconstrained\|^FLAT TIMING' build/flat_timing/$$corner.log; \
 	done; exit $$status
 
-# Flat timing must fail when the partitions are given the top's SPEF.
+# Flat timing must fail when the partitions are given the top's SPEF, and when
+# an unconstrained endpoint is missing from the list or a listed one matches
+# nothing.
+FLAT_CASES := $(basename $(wildcard tests/cases/flat_timing/*.env))
+
 flat-timing-case: build/flat_timing/hist_part_estimate.spef build/flat_timing/hist_top_estimate.spef $(PART_LIBS)
 	env TOP_NETLIST=build/hist_top/$(LAST_STEP_hist_top).v TOP_SPEF=build/flat_timing/hist_top_estimate.spef MODES=func \
 		THREADS=$(THREADS) CORNER=slow REPORT_DIR=build/flat_timing/case BUILD_DIR=build/hist_top \
 		$(LAYOUT_SESSION) scripts/top_constraints.tcl > build/flat_timing/case_constraints.log 2>&1
-	! env $(FLAT_INPUTS) ESTIMATE=1 $$(cat $(FLAT_CASE).env) CORNER=slow MODES=func REPORT_DIR=build/flat_timing/case \
-		TOP_SDC_DIR=build/flat_timing/case $(LAYOUT_SESSION) scripts/flat_timing.tcl > build/flat_timing/case.log 2>&1
-	@while read -r line; do grep -qF "$$line" build/flat_timing/case.log \
-		|| { echo "top SPEF in the partitions: '$$line' not reported"; exit 1; }; done < $(FLAT_CASE).expected
-	@echo "top SPEF in the partitions: caught"
+	@for case in $(FLAT_CASES); do name=$$(basename $$case); \
+		if env $(FLAT_INPUTS) ESTIMATE=1 $$(cat $$case.env) CORNER=slow MODES=func REPORT_DIR=build/flat_timing/case/$$name \
+			TOP_SDC_DIR=build/flat_timing/case $(LAYOUT_SESSION) scripts/flat_timing.tcl > build/flat_timing/case_$$name.log 2>&1; then \
+			echo "$$name: passed"; exit 1; fi; \
+		while read -r line; do grep -qF "$$line" build/flat_timing/case_$$name.log \
+			|| { echo "$$name: '$$line' not reported"; exit 1; }; done < $$case.expected; \
+		echo "$$name: caught"; done
 
 # Continuous integration
 # Every step records its result in build/ci, and the script in .ci sums them up.

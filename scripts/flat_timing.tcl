@@ -41,6 +41,28 @@ foreach mode $modes {
   }
 }
 
+# Unconstrained endpoints that are allowed, with their reasons
+# A list that can't be read, or an entry that can't be parsed, counts as
+# missing, so the check never runs without it.
+set known_modes {func shift capture mbist tap}
+set endpoint_list [setting UNCONSTRAINED_LIST scripts/flat_timing_unconstrained.tcl]
+if {![file readable $endpoint_list]} {
+  lappend missing "UNCONSTRAINED_LIST ($endpoint_list)"
+} elseif {[catch {source $endpoint_list} message]} {
+  lappend missing "UNCONSTRAINED_LIST ($endpoint_list: $message)"
+} elseif {![info exists unconstrained_endpoints]} {
+  lappend missing "UNCONSTRAINED_LIST ($endpoint_list does not set unconstrained_endpoints)"
+} else {
+  foreach entry $unconstrained_endpoints {
+    lassign $entry entry_modes patterns reason
+    set unknown [lmap entry_mode $entry_modes { if {$entry_mode in $known_modes} continue; set entry_mode }]
+    if {[llength $entry] != 3 || ![llength $entry_modes] || [llength $unknown] || ![llength $patterns]
+        || [string trim $reason] eq ""} {
+      lappend missing "UNCONSTRAINED_LIST (entry {$entry_modes} {$patterns} needs known modes, patterns and a reason)"
+    }
+  }
+}
+
 set estimated {}
 set unextracted {}
 foreach {level prefix} {hist_top TOP hist_part PART} {
@@ -214,6 +236,7 @@ proc slack_text {slack} {
 
 set boundary [get_pins -of_objects [get_cells $parts]]
 set summary {}
+set endpoint_findings {}
 set failed [llength $wrong]
 foreach mode $modes {
   set scene ${mode}_$corner
@@ -237,11 +260,57 @@ foreach mode $modes {
   report_checks -scenes $scene -path_delay min -through $boundary -group_path_count 5 -sort_by_slack \
     -format full_clock_expanded -fields {slew capacitance fanout} >> $report
 
+  # Unconstrained endpoints
+  # The report holds a count line and one indented name a line. Any other
+  # line fails, since a change in its format must not let names through.
   set unconstrained_report $report_dir/flat_${mode}_${corner}_unconstrained.rpt
+  file delete $unconstrained_report
   check_setup -unconstrained_endpoints -verbose > $unconstrained_report
   set file [open $unconstrained_report]
-  set unconstrained [regexp -all -line {^\s+\S} [read $file]]
+  set lines [split [string trimright [read $file] \n] \n]
   close $file
+  set endpoints {}
+  set stated 0
+  set mode_findings {}
+  foreach line $lines {
+    if {[regexp {^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$} $line -> stated]} {
+      continue
+    }
+    if {[regexp {^  (\S+)$} $line -> name]} {
+      lappend endpoints $name
+      continue
+    }
+    lappend mode_findings "$mode $corner: unparsed line in $unconstrained_report: '$line'"
+  }
+  if {$stated != [llength $endpoints]} {
+    lappend mode_findings "$mode $corner: $unconstrained_report counts $stated endpoints but names [llength $endpoints]"
+  }
+
+  set allowed {}
+  foreach entry $unconstrained_endpoints {
+    if {$mode in [lindex $entry 0]} {
+      lappend allowed {*}[lindex $entry 1]
+    }
+  }
+  set matched {}
+  foreach name $endpoints {
+    set listed 0
+    foreach pattern $allowed {
+      if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} {
+        set listed 1
+        lappend matched $pattern
+      }
+    }
+    if {!$listed} {
+      lappend mode_findings "$name in $mode at $corner is not listed in $endpoint_list"
+    }
+  }
+  foreach pattern $allowed {
+    if {$pattern ni $matched} {
+      lappend mode_findings "listed $pattern matched nothing in $mode at $corner"
+    }
+  }
+  lappend endpoint_findings {*}$mode_findings
 
   set verdict PASS
   foreach slack $slacks {
@@ -252,12 +321,21 @@ foreach mode $modes {
   if {$verdict eq "FAIL"} {
     incr failed
   }
-  lappend summary [format "flat timing %s %s: setup %s ns, hold %s ns, across partitions setup %s ns, hold %s ns, %d unconstrained endpoints, %s" \
-    $mode $corner {*}[lmap slack $slacks { slack_text $slack }] $unconstrained $verdict]
+  set listing "all listed"
+  if {[llength $mode_findings]} {
+    set listing "[llength $mode_findings] not as listed"
+    set verdict FAIL
+  }
+  lappend summary [format "flat timing %s %s: setup %s ns, hold %s ns, across partitions setup %s ns, hold %s ns, %d unconstrained endpoints, %s, %s" \
+    $mode $corner {*}[lmap slack $slacks { slack_text $slack }] [llength $endpoints] $listing $verdict]
 }
+incr failed [llength $endpoint_findings]
 
 foreach problem $wrong {
   puts "parasitics FAIL: $problem"
+}
+foreach problem $endpoint_findings {
+  puts "unconstrained FAIL: $problem"
 }
 foreach line $summary {
   puts $line
