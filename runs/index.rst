@@ -269,3 +269,23 @@ the standard-cell area with scan flops, SRAMs excluded.
      - none after routing
      - 0
      - 507,020 / 363,320
+   * - `unconstrained endpoints <flat_endpoints.rst>`_
+     - 1e6c455
+     - both, flat
+     - placement, flat timing on placement estimates without a clock tree; 4 and 14 unconstrained endpoints, all listed
+     - -102.886 (no clock tree)
+     - not reported
+     - -249.199 at slow (no clock tree)
+     - not run
+     - not run
+     - not measured
+   * - `unconstrained endpoints <flat_endpoints.rst>`_
+     - 1e6c455
+     - both, flat
+     - final layouts, flat timing with extracted parasitics; FLAT TIMING PASS with every endpoint listed
+     - +0.445
+     - not reported
+     - +0.066
+     - not run
+     - not run
+     - not measured
