@@ -269,3 +269,13 @@ the standard-cell area with scan flops, SRAMs excluded.
      - none after routing
      - 0
      - 507,020 / 363,320
+   * - `history depth 6 <history_depth.rst>`_
+     - e912e4e
+     - hist_part
+     - synthesis, floorplan and scan swap of a copy at HISTORY_DEPTH 6; does not fit the outline
+     - +0.003 (estimate)
+     - -117.8 (before sizing)
+     - not timed
+     - not run
+     - not run
+     - 520,194 scan-swapped
