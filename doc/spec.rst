@@ -184,7 +184,7 @@ a start bit per receiver. That is 64 wires per partition in place of 120, and
 it loses nothing because a receiver sends at most one timestamp every two
 cycles.
 
-HISTORY_DEPTH is a package parameter, planned at 5, with 2 the lowest and 6
+HISTORY_DEPTH is a package parameter, set at 5, with 2 the lowest and 6
 the highest. It is the sizing parameter. At depth H each candidate needs H
 second-spacing errors and H(H-1)/2 first-spacing errors. A first spacing is
 the difference of two history entries, so it is judged once, when its newer
@@ -515,9 +515,10 @@ Floorplan
 ---------
 
 The die is a landscape 1.6:1 rectangle of at most 7 mm2, with a power ring in
-a margin of 35 um. A vertical spine of top logic runs the full height of the
-core at its centre. The four partitions sit in the quadrants with their pins
-on the edge that faces the spine.
+a margin of 33 um, rounded up to the site width on the east and west sides
+and to the row height on the north and south. A vertical spine of top logic
+runs the full height of the core at its centre. The four partitions sit in
+the quadrants with their pins on the edge that faces the spine.
 
 =========  ========  ===========  ===========
 partition  quadrant  orientation  pin edge
@@ -534,38 +535,80 @@ Sizes
 The partition's width is set by its SRAM strips and its height by its cell
 area. The four SRAMs form two strips of two, one along the north edge and one
 along the south edge, with their pins facing the logic band between them.
-Two macros side by side take 1,370.98 um, and a margin of about 20 um on each
-side gives 1,410 um. With a 10 um halo on the band side of each strip, the
-band of a 990 um partition is 530 um tall and 0.75 mm2 in area, which holds
-0.47 mm2 of cells at 63%. For 28,000 cells that is 16.8 um2 a cell.
+Two macros side by side take 1,370.98 um, and the partition is 1,392.48 um
+wide, so its rows are 1,382.88 um long between the 4.80 um side margins. In
+height, the 3.78 um margins, the two strips of 219.77 um and a 10 um halo on
+the band side of each strip take 468.72 um once macros and rows are snapped
+to their grids. The band holds 138 rows of 3.78 um (521.64 um), which makes
+the partition 990.36 um tall with 721,366 um2 of rows.
 
-The spine is 450 um wide. Its code-table SRAMs turned a quarter turn take
-2 x 118.78 = 237.56 um of it, which leaves a strip of 106 um on each side.
-After halos it holds about 0.5 mm2 of placeable area, or 0.31 mm2 of cells at
-63%, enough for 16,000 cells at 19.7 um2 each.
+Starting utilization is the cell area of the scan-swapped netlist over the
+area of the rows, with every flop at its scan flop's area, as
+``scripts/check_floorplan.py`` counts it. At HISTORY_DEPTH 5 synthesis gives
+395,130 um2 of cells, and the scan swap adds about 14.5 um2 to each of the
+4,224 flops, which makes 456,599 um2. The partition therefore starts at
+63.30% (floorplan and scan swap on e912e4e at the 1,392.48 um width,
+``runs/history_depth.rst``). Each row adds 5,227 um2 of rows, room for
+3,293 um2 of cells at 63%, and 7.56 um of die height.
 
-============  ================  ==========================================
-item          size (um)         derivation
-============  ================  ==========================================
-partition     1,410 x 990       SRAM strips plus a 530 um logic band
-spine         450 x 2,020       code SRAM columns plus two 106 um strips
-channel       40                between the two west partitions and
-                                between the two east ones
-core          3,270 x 2,020     2 x 1,410 + 450 wide, 2 x 990 + 40 tall
-die           3,340 x 2,090     core plus the 35 um ring margin
-============  ================  ==========================================
+The spine is 466.08 um wide. Its code-table SRAMs turned a quarter turn take
+2 x 118.78 um plus a 4.80 um gap between the pair, 242.36 um in all, which
+leaves a strip of 111.86 um on each side. Its width follows the north-south
+wires that pass the code-table columns, not the top's own cells
+(``runs/spine_attempt.rst``).
 
-The die is 6.98 mm2 at 1.598:1. A 7 mm2 rectangle at 1.6:1 is
-3,347 x 2,092 um, so there is almost nothing to spare, and every micron of
-partition height costs two in the die. The risk lies in the average cell
-area. About 5,000 scan flops take 0.32 mm2 of the partition's 0.47 mm2, so
-the other 23,000 cells would have to average 6.7 um2, less than a NAND2
-(7.3 um2). At a more usual 8 to 10 um2 the band needs 565 to 616 um, the
-partition height 1,025 to 1,076 um and the die 7.2 to 7.6 mm2, over by 3 to 8%.
-The first synthesis of both levels gives the real cell and flop counts, and
-HISTORY_DEPTH is the lever (at depth 2 the total falls near 85,000 cells).
-Utilization here is standard-cell area over the core less macros and halos,
-measured by the project's own script.
+============  ======================  ==========================================
+item          size (um)               derivation
+============  ======================  ==========================================
+partition     1,392.48 x 990.36       SRAM strips plus a band of 138 rows
+spine         466.08 x 2,018.52       code SRAM columns plus two 111.86 um
+                                      strips
+channel       37.80                   between the two west partitions and
+                                      between the two east ones
+core          3,251.04 x 2,018.52     2 x 1,392.48 + 466.08 wide,
+                                      2 x 990.36 + 37.80 tall
+die           3,317.28 x 2,086.56     core plus the ring margins, 33.12 um
+                                      east and west, 34.02 um north and south
+============  ======================  ==========================================
+
+The die is 6.922 mm2 at 1.590:1 (floorplan check, release 1.1 run). Its
+width is fixed by the SRAMs and the spine, so the aspect limit binds before
+the area does. At 1.584:1, the lower end of 1.6:1 within 1%, the die may be
+2,094.24 um tall, while 7 mm2 would allow 2,110.17 um. Every row added to the
+partition costs 7.56 um of die height, so one more row (partition 994.14 um,
+die 2,094.12 um, 6.947 mm2 at 1.584:1) still fits and a second does not.
+
+History depth
+~~~~~~~~~~~~~
+
+HISTORY_DEPTH sets the size of the matchers and their histories, and through
+them most of the partition. We synthesized the partition at depth 5 and, on a
+copy of the RTL with only the parameter changed, at depth 6, both on
+e912e4e. The depth 6 copy was also taken through the floorplan and scan swap
+steps, once on the release 1.0 partition of 1,386.24 x 990.36 um, where it
+starts at 72.44%, and once at the height that its cells need
+(``runs/history_depth.rst``).
+
+======================================  ======================  ======================
+figure                                  depth 5                 depth 6
+======================================  ======================  ======================
+cells at synthesis                      23,551                  27,681
+flops                                   4,224                   4,680
+cell area at synthesis (um2)            395,130                 452,045
+starting cell area, scan flops (um2)    456,599                 520,194
+band rows at 63%, 1,392.48 um wide      138 (63.30%)            158 (62.98%)
+partition height (um)                   990.36                  1,065.96
+die (um)                                3,317.28 x 2,086.56     3,317.28 x 2,237.76
+die area and aspect                     6.922 mm2, 1.590:1      7.423 mm2, 1.482:1
+======================================  ======================  ======================
+
+Depth 6 misses both the 7 mm2 and the aspect. Its 520,194 um2 of cells need
+825,705 um2 of rows at 63%. Even with the partition's width left free, the
+largest partition of a 7 mm2 die at 1.6:1 within 1% is 1,398.72 x 997.92 um
+with 140 rows and 735,122 um2, 11% short. Depth 5 is therefore the largest
+depth that fits the outline. At depth 6 the total would be 122,876 cells,
+nearer the requirements' estimate of about 128,000 than depth 5's 106,356,
+but the outline rules it out.
 
 SRAM placement
 ~~~~~~~~~~~~~~
@@ -727,24 +770,37 @@ crossing lanes). The first top route checks it.
 Budgets and figures
 -------------------
 
-All figures here are planned and not yet measured.
+Cell counts are those of the synthesized netlists on e912e4e, as sign-off
+records them in ``synth_cells``: every standard cell, buffers and ties
+included, and no SRAM or partition. The top is synthesized against the
+partition's timing view from its routed layout. ``make synth`` holds the
+count without buffers and ties to the limit, and the line it prints still
+counts the macros (22,590 in the partition, 11,251 in the top). The other
+measured figures are the release run's on 7e43d47.
 
-==========================  ==============================  =================================
-item                        planned                         limit
-==========================  ==============================  =================================
-partition cells             28,000                          56,000
-top's own cells             16,000                          32,000
-total cells                 about 128,000 at depth 5        depth chosen for the nearest total
-bank throughput             one update per bank per cycle   ``bench_bank_updates_per_cycle``
-                                                            at least 1.0
-readout                     4,096 cycles                    ``bench_readout_cycles`` at most
-                                                            4,096
-BIST                        about 10,500 core cycles        ``bench_bist_cycles`` at most
-                                                            14,999
-static IR drop at the       0.6% partition, 1.0% top        ``ir_drop_pct`` of each level
-workload's power
-die                         6.98 mm2                        7 mm2
-==========================  ==============================  =================================
+==========================  ==============================  ==============================  ==============================
+item                        measured                        run                             limit
+==========================  ==============================  ==============================  ==============================
+partition cells             23,551, of them 4,224 flops     ``make LEVEL=hist_part synth``  56,000 without buffers and
+                            and 963 buffers, 395,130 um2    on e912e4e                      ties
+top's own cells             12,152, of them 3,590 flops     ``make LEVEL=hist_top synth``   32,000 without buffers and
+                            and 907 buffers, 252,532 um2    on e912e4e                      ties
+total cells                 106,356 at depth 5              4 x 23,551 + 12,152             the largest depth that fits
+                                                                                            the outline
+partition at depth 6        27,681, of them 4,680 flops     synthesis of a copy with        does not fit the outline
+                            and 1,215 buffers,              HISTORY_DEPTH 6, e912e4e        (see History depth)
+                            452,045 um2                     (``runs/history_depth.rst``)
+bank throughput             1.0 update per bank per cycle   release run, 7e43d47            ``bench_bank_updates_per_cycle``
+                                                                                            at least 1.0
+readout                     4,096 cycles                    release run, 7e43d47            ``bench_readout_cycles`` at
+                                                                                            most 4,096
+BIST                        10,314 core cycles              release run, 7e43d47            ``bench_bist_cycles`` at most
+                                                                                            14,999
+static IR drop              partition 0.08% VDD and 0.10%   release run, 7e43d47            ``ir_drop_pct``, 0.6%
+                            VSS, top 0.68% on each rail                                     partition and 1.0% top
+die                         3,317.28 x 2,086.56 um,         floorplan check, release 1.1    7 mm2, 1.6:1 within 1%
+                            6.922 mm2 at 1.590:1            run
+==========================  ==============================  ==============================  ==============================
 
 The testbench prints ``FIGURE bank_updates_per_cycle``, ``FIGURE
 readout_cycles`` (first beat to last beat, inclusive, with ready held high)
