@@ -299,3 +299,13 @@ the standard-cell area with scan flops, SRAMs excluded.
      - not run
      - not run
      - 520,194 scan-swapped
+   * - `spine off the strap lattice <spine_lattice.rst>`_
+     - e912e4e / 5965f83
+     - hist_top
+     - global route at 478.56 um (1.0), then 466.08 um with code table regions of 60 and 30 um; the last routed in detail
+     - +0.19 / -5.01 / +0.48
+     - not reported
+     - -0.55 / -0.48 / -0.50 (ideal clocks)
+     - 112 / 11,329 / 883
+     - 0 after routing (last)
+     - 301,478 / 301,180 / 301,180 starting (top's own)
