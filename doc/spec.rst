@@ -504,9 +504,9 @@ the chains.
 The stitching cuts each partition into six bands of equal flop count, and
 each chain runs out along the lower half of its band and back along the
 upper half, so it starts and ends at the scan pins. A partition chain holds
-791 or 792 flops. Each top segment is sized to bring its whole chain to the
-same length, so the 24 chains hold 923 or 924 flops (0.1% apart) and a load
-takes about 18.5 us at 50 MHz. The top's pclk flops form blocks of their own,
+704 flops. Each top segment is sized to bring its whole chain to the same
+length, so the 24 chains hold 844 or 845 flops (0.1% apart) and a load
+takes about 17 us at 50 MHz. The top's pclk flops form blocks of their own,
 each followed by a lockup latch before the chain returns to core_clk flops.
 The chain map for test engineering is in ``chain_map.rst``.
 
@@ -638,7 +638,7 @@ Pins
 ==============================  ======  ===============================================
 group                           edge    placement
 ==============================  ======  ===============================================
-``tdc_*``, ``core_clk``,        south   within the spine's 450 um, channels 0 to 15 in
+``tdc_*``, ``core_clk``,        south   within the spine's 466 um, channels 0 to 15 in
 ``core_rst_n`` (516 pins)               the west half and 16 to 31 in the east half,
                                         on Metal2 and Metal4 at about 1.7 um per layer
 ``readout_*``, ``apb_*``        north   at the spine's north end, over the readout
@@ -661,15 +661,14 @@ Spine wiring
 
 North-south wiring in the spine is the scarce resource, because the partitions
 block every layer up to TopMetal1 and the code SRAMs block Metal1 to Metal4
-in the middle. A side strip of 96 um after halos has about 230 tracks on each
-of Metal2 and Metal4 (0.42 um pitch). Halfway between partition 0's pins and
-the centre, the west strip carries the shot context of partition 0 (118
-wires), the timestamp halves of partition 1 (65), the readout of partition 0
-(67), its settings bus (37), its BIST signals (22) and the 0-1 crossing lanes
-(44), about 350 wires in all (planned). That is three quarters of the Metal2
-and Metal4 tracks before local wiring. The top's first global route will show
-whether it fits. Sending the shot context in two halves, as the timestamps
-are, would save 59 wires per partition, since it changes only once a shot.
+in the middle. The spine's width is therefore set by its wires, not by its
+cells. At global route on the layout of 5965f83, 779 nets cross the spine at
+y = 900 um and 807 at y = 1,300 um (``make spine-crossings``). The largest
+groups at y = 900 um are the timestamp halves of partitions 1 and 2 (56
+each), the south readout (55) and the code table's write data (33). The
+router's overflow lies at the inner ends of the two column pairs, where the
+register, APB and write buses meet the gap between them
+(``runs/spine_lattice.rst``).
 
 Plain channels between instances are at most 40 um wide. Fire and test pins
 enter at the west end of the west channel and run along it to the spine.
@@ -761,10 +760,9 @@ outputs travel about 1.5 mm along the west channel within 3.67 ns.
 ``tap_tdo`` is launched on the falling edge of ``tck``, and its budget is
 taken from that edge.
 
-The partition budget is planned at half the period on each side. Every
-partition signal is registered in the top, so the top's half covers a
-clock-to-output and a spine route of up to about 1.9 mm (the 0-1 and 2-3
-crossing lanes). The first top route checks it.
+The partition budget is half the period on each side. Every partition
+signal is registered in the top, so the top's half covers a clock-to-output
+and a spine route of up to about 1.9 mm (the 0-1 and 2-3 crossing lanes).
 
 
 Budgets and figures
