@@ -574,7 +574,7 @@ flat-timing-case: build/flat_timing/hist_part_estimate.spef build/flat_timing/hi
 CI_STEPS := $(foreach level,$(LEVELS),bench-$(level) synth-$(level) floorplan-$(level) place-$(level) \
 	finish-$(level) early-$(level) check-floorplan-$(level) equivalence-$(level) scan-shift-$(level)) \
 	views-hist_part scan-shift-case four-state four-state-case run-record-case strict-antenna-case handoff-case \
-	netlist-sim netlist-sim-random netlist-sim-case
+	netlist-sim netlist-sim-random netlist-sim-case flat-timing-case
 
 define ci_step
 @mkdir -p build/ci
@@ -649,6 +649,9 @@ ci-netlist-sim-case: ci-last-hist_part ci-last-hist_top
 
 ci-four-state-case:
 	$(call ci_step,four-state-case,$(MAKE) --no-print-directory four-state-case)
+
+ci-flat-timing-case: ci-last-hist_part ci-last-hist_top ci-views-hist_part
+	$(call ci_step,flat-timing-case,$(MAKE) --no-print-directory flat-timing-case)
 
 ci-synth-hist_top: ci-views-hist_part
 

@@ -460,6 +460,13 @@ between pclk and core_clk flops has setup and hold checks. In every other
 mode pclk and core_clk are asynchronous. The partition has the modes func,
 shift, capture and mbist.
 
+The tester must hold ``core_rst_n``, ``apb_presetn`` and ``tap_trst_n`` high
+through shift and capture. With ``test_mode`` at 1 the core reset bypasses
+its synchronizer, so ``core_rst_n`` reaches the partition reset flops, the
+capture's live flag and the BIST reset-seen flags as data. Those paths are
+bounded by one core period and have no hold check, which is safe only with
+the pin held steady.
+
 
 Memory BIST
 -----------
