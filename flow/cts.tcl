@@ -3,6 +3,7 @@
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 source flow/$level.tcl
+source flow/test_pins.tcl
 if {![info exists repair_options]} {
   set repair_options {}
 }
@@ -107,6 +108,7 @@ set_propagated_clock [all_clocks]
 # setup
 estimate_parasitics -placement
 repair_design
+repair_test_pins
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 
 # hold

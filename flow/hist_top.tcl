@@ -179,6 +179,7 @@ set slew_margin_after_hold 10
 # the registers' D pins in function mode by a path that only the logic rules
 # out. At the top no cone of logic is rebuilt.
 set repair_options {-skip_remap}
+set static_test_ports {test_mode scan_en}
 
 # wires
 set wire_cap_scale {slow 1.12 fast 0.88}

@@ -3,6 +3,7 @@
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 source flow/$level.tcl
+source flow/test_pins.tcl
 set_thread_count $::env(THREADS)
 
 read_db $build_dir/scan_swap.odb
@@ -39,6 +40,7 @@ source flow/scan_stitch.tcl
 # repair
 estimate_parasitics -placement
 repair_design
+repair_test_pins
 
 # detailed placement
 detailed_placement

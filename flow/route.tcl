@@ -3,6 +3,7 @@
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 source flow/$level.tcl
+source flow/test_pins.tcl
 if {![info exists repair_options]} {
   set repair_options {}
 }
@@ -57,6 +58,7 @@ proc sram_hold_uncertainty {value} {
 proc repair_setup_and_hold {} {
   global setup_margin hold_margin hold_uncertainty sram_hold_margin repair_options
   repair_design
+  repair_test_pins
   repair_timing -setup -setup_margin $setup_margin {*}$repair_options
   sram_hold_uncertainty [expr {$hold_uncertainty + $sram_hold_margin - $hold_margin}]
   repair_timing -hold -hold_margin $hold_margin {*}$repair_options
