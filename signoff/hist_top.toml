@@ -73,16 +73,6 @@ scheme = "synchroniser"
 from = ["u_apb.request_q", "u_apb.up_seen_q", "u_apb.acknowledge_q", "u_apb.core_up_q", "u_tap.launch_q", "u_regs.view_valid_q", "u_tap.u_valid_sync.q"]
 reason = "handshake levels, each from a flop into sync_2ff"
 
-# Scan outputs
-# A chain that ends on a pclk flop drives its scan output from that flop in
-# every mode. The output is read only in shift, where the tester clocks pclk
-# and core_clk as one, so outside shift it carries no data.
-[[crossing]]
-scheme = "other"
-from = ["u_apb.hold_wdata_q[5]"]
-to = ["scan_out[17]"]
-reason = "scan_out[17] ends a chain on this pclk flop and is read only in shift, where pclk and core_clk are one clock"
-
 # Words that a handshake holds still
 [[crossing]]
 scheme = "qualified"
