@@ -113,8 +113,8 @@ Layout
 ------
 
 The block is 3,317.28 x 2,086.56 um (6.922 mm2, 1.590:1), with the four
-partitions of 1,386.24 x 990.36 um in a 2x2 array around a spine of
-478.56 um and a channel of 37.8 um. It uses every routing layer up to
+partitions of 1,392.48 x 990.36 um in a 2x2 array around a spine of
+466.08 um and a channel of 37.8 um. It uses every routing layer up to
 TopMetal2, so the chip routes no wire across it. Each supply has five pins on
 TopMetal2, three on the north edge and two on the south edge, and the chip's
 core ring must reach all ten. Static drop inside the block was 0.33% at most

@@ -723,16 +723,17 @@ workload's own power. The drops of the two levels add, so we share it as 0.6%
 in the partition and 1.0% in the top, about 7 mV and 12 mV at 1.2 V.
 
 To size the straps we treat the grid as a sheet fed from the north and south
-sides of the ring. With about 200 mA at the workload (an estimate until the
-first power analysis) over the 6.6 mm2 core, the current density J is
-3.0e-8 A/um2. A sheet of north-south resistance R fed along two edges
-H = 2,020 um apart drops J R (H/2)^2 / 2 at the middle, which is 15.5 mV for
-each ohm per square. The partition's TopMetal1 straps are planned 4 um wide
-at a pitch of 75.6 um for each rail, which gives 0.021 x 75.6 / 4 = 0.40 ohm
-per square and 6.1 mV. That leaves about half of the top's share for the
-spread from five discrete taps along the ring. The tap positions along each
-side come from the top's first IR analysis, which runs on the first routed
-top with the partitions' own power.
+sides of the ring. Sign-off's power analysis gives 157 mW at the workload
+(candidate run on 88e801f), about 131 mA, so over the 6.6 mm2 core the
+current density J is 2.0e-8 A/um2. A sheet of north-south resistance R fed
+along two edges H = 2,020 um apart drops J R (H/2)^2 / 2 at the middle,
+which is 10 mV for each ohm per square. The partition's TopMetal1 straps are
+2.2 um wide at a pitch of 50.4 um for each rail, which gives
+0.021 x 50.4 / 2.2 = 0.48 ohm per square and 4.8 mV. The rest of the top's
+share covers the spread from five taps a rail on the ring, three on the north
+side and two on the south side. Sign-off measured 0.69% on VDD and 0.88% on
+VSS at the top with the partitions' power included, and 0.09% and 0.14%
+inside the partition.
 
 The partition routes on Metal1 to Metal5 and TopMetal1, and the top through
 TopMetal2.

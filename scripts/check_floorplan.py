@@ -9,11 +9,11 @@ import subprocess
 import sys
 
 # Starting utilization may sit this far from the target. Repair, the clock
-# tree, hold buffers and the diodes at the partitions' pins add about ten
-# points at the top, which routed without a violation at 73.5%, so the
-# placed ceiling stands a little above that.
+# tree, hold buffers, the test pins' buffers and the diodes at the
+# partitions' pins add about twelve points at the top, which routed without
+# a violation at 74.95%, so the placed ceiling stands a point above that.
 START_TOLERANCE = 1.0
-PLACED_CEILING = 75.0
+PLACED_CEILING = 76.0
 ROUTING_LIMIT = {"hist_part": "TopMetal1", "hist_top": "TopMetal2"}
 DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
               "MX": "FS", "MY": "FN", "MXR90": "FW", "MYR90": "FE"}
@@ -348,7 +348,7 @@ def main():
 
     placed = 100.0 * cell_area(design["components"]) / row_area
     report.check("utilization", placed <= PLACED_CEILING,
-                 "placed %.1f%% of %.0f um2 of rows, ceiling %.0f%%" % (placed, row_area, PLACED_CEILING))
+                 "placed %.2f%% of %.0f um2 of rows, ceiling %.0f%%" % (placed, row_area, PLACED_CEILING))
     if args.start:
         start = 100.0 * cell_area(read_def(args.start)["components"]) / row_area
         target = float(settings["core_utilization"])
