@@ -127,22 +127,22 @@ scan, test and TAP pins the west edge beside the channel.
 The layout holds filler cells but no metal or Activ fill, so the chip's fill
 must also cover the block. The kit's density deck (``run_drc.py
 --density_only``, 40 minutes on two threads) on the top's merged GDS of
-e506c32 from a clean build gave the figures below. Without fill the block
-breaks the minimum density rules of Activ, Metal1 to Metal5 and both top
+the 1.1 candidate build (88e801f) gave the figures below. Without fill the
+block breaks the minimum density rules of Activ, Metal1 to Metal5 and both top
 metals (AFil.g, M1.j to M5.j, M2Fil.h to M5Fil.h, TM1.c and TM2.c):
 
 =============  ==========  ===========
 layer          density     kit's range
 =============  ==========  ===========
 Activ          34.7%       35 to 55%
-GatPoly        18.0%       at least 15%
-Metal1         31.1%       35 to 60%
-Metal2         21.8%       35 to 60%
+GatPoly        17.9%       at least 15%
+Metal1         31.2%       35 to 60%
+Metal2         21.9%       35 to 60%
 Metal3         26.0%       35 to 60%
-Metal4         26.2%       35 to 60%
-Metal5         14.1%       35 to 60%
-TopMetal1      11.4%       25 to 70%
-TopMetal2      10.0%       25 to 70%
+Metal4         25.9%       35 to 60%
+Metal5         14.2%       35 to 60%
+TopMetal1      12.3%       25 to 70%
+TopMetal2      10.6%       25 to 70%
 =============  ==========  ===========
 
 Every input of the block has a diode beside its pin, so the chip may bring

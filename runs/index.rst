@@ -309,3 +309,23 @@ the standard-cell area with scan flops, SRAMs excluded.
      - 112 / 11,329 / 883
      - 0 after routing (last)
      - 301,478 / 301,180 / 301,180 starting (top's own)
+   * - `1.1 candidate <release.rst>`_
+     - 88e801f
+     - hist_part
+     - whole sign-off run with --record, SIGNOFF PASS
+     - +0.414
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 511,109
+   * - `1.1 candidate <release.rst>`_
+     - 88e801f
+     - hist_top
+     - whole sign-off run with --record, SIGNOFF PASS; 5965f83 failed crossings and slew first
+     - +1.117
+     - 0
+     - +0.068
+     - 883 at global route, none after routing
+     - 0
+     - 370,570 (top's own)

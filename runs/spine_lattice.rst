@@ -124,9 +124,22 @@ gained.
 
 The top grows about ten points from its start through repair, the clock
 tree, hold buffers and the diodes at the partitions' pins, as it did in
-1.0 (59.96% to 69.7%). It now ends placed at 73.5%, above the floorplan
+1.0 (59.96% to 69.7%). It ended placed at 73.5%, above the floorplan
 check's old ceiling of 72%, which was a guess from the first layouts. The
-check now allows 75% and holds starting utilization to one point.
+check now holds starting utilization to one point.
+
+Sign-off
+--------
+
+The first sign-off of this layout failed the top's slew check on
+``test_mode`` (4.25 ns against 2.51 ns), a net that the flow never repaired
+because every mode holds it by case analysis. The flow now repairs the test
+pins once more with the constants lifted (``flow/test_pins.tcl``). That pass
+also buffered the other nets that only the constants had kept quiet, so the
+top now ends placed at 74.95% and still routes without a violation. The
+floorplan check's ceiling is 76%. Both levels then passed sign-off on
+88e801f, the top with +1.117 ns of setup, +0.068 ns of hold and 0.69% and
+0.88% of drop on VDD and VSS (``runs/release.rst``).
 
 Not checked
 -----------
