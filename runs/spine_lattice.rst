@@ -107,6 +107,19 @@ this machine. The routed figures are the flow's own, from 5965f83.
      - not run
      - 73.5%
 
+The congestion maps at global route show the change, first with regions of
+60 um and then of 30 um. Both are drawn by ``make LEVEL=hist_top
+global_route`` (``scripts/congestion_picture.tcl``) and show the gcells over
+100% of what detailed routing can fill.
+
+.. image:: spine_lattice_regions60.png
+   :width: 400
+   :alt: congestion at 466.08 um with 60 um regions
+
+.. image:: spine_lattice_regions30.png
+   :width: 400
+   :alt: congestion at 466.08 um with 30 um regions
+
 The 883 overflows lie at the inner ends of both pairs, where the register,
 APB and write buses meet the gap between the pairs, as in 1.0::
 
