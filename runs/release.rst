@@ -14,8 +14,8 @@ which the release run below was made.
      - 7e43d47
      - release run, 5,624 s, both levels SIGNOFF PASS
    * - 1.1
-     - named below once run
-     - release run, both levels SIGNOFF PASS
+     - a4d014a
+     - release run, 6,269 s, both levels SIGNOFF PASS
 
 Release 1.1
 -----------
@@ -98,6 +98,35 @@ case, flat timing (+0.410 ns setup at slow, +0.068 ns hold at fast, every
 unconstrained endpoint listed, both bad cases caught), strict antenna (0
 markers) and ``make handoff`` (20 files).
 
+
+The release run
+~~~~~~~~~~~~~~~
+
+``make signoff THREADS=4 SIGNOFF_THREADS=10 SIGNOFF_RELEASE=--release`` ran
+in one call on a fresh clone of a4d014a, the commit that adds the candidate's
+record, into an empty build folder with an empty HOME. It ended with exit
+status 0 after 6,269 s::
+
+   SIGNOFF PASS hist_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS hist_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   pass utilization  starting 63.06%, target 63.0% +- 1
+   SCAN SHIFT PASS: 24 chains, 844 to 845 flops, 1706 cycles
+   NETLIST SIM PASS: run bist_apb from random, 18154 core cycles
+   planted faults: caught
+   FLAT TIMING PASS: 5 modes at the fast corner
+   STRICT ANTENNA PASS
+   HANDOFF PASS: 20 files
+   make signoff rc 0, 6,269 s
+
+Both sign-off runs printed the candidate's figures digit for digit, and each
+passed its record check against them. So did our own checks: BIST from the
+TAP in 10,331 cycles from X and from a random state, and flat timing at
++0.410 ns setup and +0.068 ns hold. The README's table therefore names this
+run. The clone has no lock beside it, so sign-off's lock check was not
+applicable there. It passed in both candidate runs in the working checkout.
+``--record`` can't be combined with ``--release`` ("CI and releases compare
+figures with the record"), so the candidate's runs recorded the figures
+that the release run was held to.
 
 Release 1.0
 -----------
