@@ -26,7 +26,7 @@ endef
 .SECONDARY:
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth unit-area floorplan place cts route finish views handoff early bench model check-floorplan equivalence chain-map scan-shift \
+.PHONY: FORCE eco-sources eco-route eco eco-bench eco-bench-case eco-cones-case netlist-reset-case synth unit-area floorplan place cts route finish views handoff early bench model check-floorplan equivalence chain-map scan-shift \
 	scan-shift-case four-state four-state-case netlist-sim netlist-sim-case run-record-case flat-timing flat-timing-case global_route pins picture spine-crossings strict-antenna strict-antenna-case signoff ci ci-steps clean
 
 # Design files, from each level's design description
@@ -73,6 +73,34 @@ ifneq ($(PART_VIEWS),none)
 BOX_LIBS_hist_top := $(VIEWS_DIR)/hist_part_slow.lib
 BOX_LEFS_hist_top := $(PART_LEF)
 endif
+BOXES_hist_top_eco := $(BOXES_hist_top)
+BOX_LIBS_hist_top_eco := $(BOX_LIBS_hist_top)
+BOX_LEFS_hist_top_eco := $(BOX_LEFS_hist_top)
+
+# ECO on the routed top
+# The frozen top's RTL and tests are patched in a copy, and hist_top_eco stands
+# for the top after the ECO. It has the top's settings and constraints, its own
+# synthesis of the patched RTL and its own build folder.
+ECO_DIR := build/eco
+ECO_PATCHES := $(wildcard eco/*.patch)
+TOP_hist_top_eco := hist_top
+DESIGN_hist_top_eco := eco/design.json
+RTL_hist_top_eco := $(call design_list,$(DESIGN_hist_top_eco),["files"])
+CONFIG_hist_top_eco := signoff/hist_top_eco.toml
+CLOCKS_hist_top_eco := $(CLOCKS_hist_top)
+RESETS_hist_top_eco := $(RESETS_hist_top)
+MODES_hist_top_eco := $(MODES_hist_top)
+SDC_SYNTH_hist_top_eco := $(SDC_SYNTH_hist_top)
+SDC_ALL_hist_top_eco := $(SDC_ALL_hist_top)
+SDC_ENV_hist_top_eco := $(SDC_ENV_hist_top)
+FLOW_LEVEL_hist_top_eco := hist_top
+
+# The top that the own checks and the hand-off take. CHECK_TOP=hist_top takes
+# the frozen one instead.
+CHECK_TOP ?= hist_top_eco
+TOP_DIR := build/$(CHECK_TOP)
+# level of the flow settings
+flow_level = $(or $(FLOW_LEVEL_$1),$1)
 
 # Layout steps
 # A step script is flow/STEP.tcl. It reads BUILD_DIR/PREVIOUS.odb and writes its
@@ -82,14 +110,17 @@ STEPS := floorplan scan_swap place
 STEP_SCRIPTS := $(foreach step,$(STEPS) global_route cts route finish views,flow/$(step).tcl)
 FLOW_SHARED_hist_part := $(filter-out $(STEP_SCRIPTS) flow/hist_top.tcl,$(wildcard flow/*.tcl))
 FLOW_SHARED_hist_top := $(filter-out $(STEP_SCRIPTS) flow/hist_part.tcl,$(wildcard flow/*.tcl))
+FLOW_SHARED_hist_top_eco := $(FLOW_SHARED_hist_top)
 # The last step each level has reached, which CI and the checks read
 LAST_STEP_hist_part := final
 LAST_STEP_hist_top := final
+LAST_STEP_hist_top_eco := final
 
 # Equivalence
 EQUIV_WALL_S := 1500
 
 include tools/flow.mk
+include tools/eco.mk
 
 # Content stamp
 # $1 input files, $2 settings that change the result
@@ -111,7 +142,7 @@ build/%/synth.v: build/%/synth.stamp
 	$(call synthesize,$*)
 
 synth: build/$(LEVEL)/synth.v
-	@python3 tests/cell_count.py build/$(LEVEL)/synth_cells.txt signoff/$(LEVEL).limits.toml
+	@python3 tests/cell_count.py build/$(LEVEL)/synth_cells.txt signoff/$(or $(FLOW_LEVEL_$(LEVEL)),$(LEVEL)).limits.toml
 
 # Flops and cell area by unit, each flop counted as a scan flop
 UNITS_hist_part := part_input part_matcher part_router part_bank part_readout part_regs part_bist
@@ -199,37 +230,142 @@ $(PART_LEF) $(PART_LIBS) &: build/hist_part/views.stamp
 
 views: $(PART_LEF) $(PART_LIBS)
 
+# Patched copies
+# The frozen RTL, testbench and whole-netlist bench are copied to build/eco
+# and every patch in eco/ is applied there.
+$(ECO_DIR)/sources.stamp: FORCE
+	$(call stamp,$(shell find rtl tb tests/netlist_sim -type f) $(ECO_PATCHES),)
+
+$(ECO_DIR)/sources: $(ECO_DIR)/sources.stamp
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/tests && mkdir -p $(ECO_DIR)/tests
+	cp -r rtl tb $(ECO_DIR)/ && cp -r tests/netlist_sim $(ECO_DIR)/tests/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR) < $$patch || exit 1; done
+	sed 's#^tests/netlist_sim/#$(ECO_DIR)/tests/netlist_sim/#' $(ECO_DIR)/tests/netlist_sim/files.f > $(ECO_DIR)/netlist_files.f
+	@touch $@
+
+eco-sources: $(ECO_DIR)/sources
+
+# Synthesis of the patched RTL, with the top's constraints
+build/hist_top_eco/synth.stamp: FORCE $(ECO_DIR)/sources $(BOX_LIBS_hist_top) $(BOX_LEFS_hist_top)
+	$(call stamp,$(RTL_hist_top_eco) $(SDC_SYNTH_hist_top) constraints/hist_top.sdc tools/synth.tcl $(BOX_LIBS_hist_top) $(BOX_LEFS_hist_top),hist_top)
+
+# ECO steps
+# The changed registers' input cones are taken from the patched synthesis and
+# built into the frozen top's routed database. Only the new cells are placed,
+# every other cell is held where it stands, and only the nets whose pins changed
+# lose their wires before the router runs again. The top's own finish step then
+# fills the rows and writes the layout, netlist and parasitics.
+ECO_CONES := build/hist_top_eco/eco_cones.tcl
+
+$(ECO_CONES): build/hist_top/synth.v build/hist_top_eco/synth.v scripts/eco_cones.py $(BOX_LIBS_hist_top)
+	python3 scripts/eco_cones.py --frozen build/hist_top/synth.v --patched build/hist_top_eco/synth.v \
+		$(foreach lib,$(STDCELL_SLOW) $(SRAM_SLOW) $(BOX_LIBS_hist_top),--lib $(lib)) --output $@ > build/hist_top_eco/eco_cones.log || { cat build/hist_top_eco/eco_cones.log; exit 1; }
+	@cat build/hist_top_eco/eco_cones.log
+
+build/hist_top_eco/eco_patch.stamp: build/hist_top/route.odb $(ECO_CONES) FORCE
+	$(call stamp,$(filter-out FORCE,$^) eco/eco_patch.tcl $(FLOW_SHARED_hist_top),$(THREADS))
+
+build/hist_top_eco/eco_patch.odb: build/hist_top_eco/eco_patch.stamp
+	$(call eco_step,hist_top_eco,eco/eco_patch.tcl,eco_patch)
+
+build/hist_top_eco/eco_place.stamp: build/hist_top_eco/eco_patch.odb FORCE
+	$(call stamp,$< eco/eco_place.tcl $(FLOW_SHARED_hist_top),$(THREADS))
+
+build/hist_top_eco/eco_place.odb: build/hist_top_eco/eco_place.stamp
+	$(call eco_step,hist_top_eco,eco/eco_place.tcl,eco_place)
+
+build/hist_top_eco/route.stamp: build/hist_top_eco/eco_place.odb FORCE
+	$(call stamp,$< eco/eco_route.tcl $(FLOW_SHARED_hist_top) $(SDC_ALL_hist_top),$(THREADS) $(ROUTE_THREADS))
+
+build/hist_top_eco/route.odb: build/hist_top_eco/route.stamp
+	$(call eco_step,hist_top_eco,eco/eco_route.tcl,eco_route,ROUTE_THREADS=$(ROUTE_THREADS))
+
+# The finish and the views are the top's own steps.
+build/hist_top_eco/finish.stamp: build/hist_top_eco/route.odb build/hist_part/final.gds FORCE
+	$(call stamp,$< flow/finish.tcl $(FLOW_SHARED_hist_top) $(SDC_ALL_hist_top) build/hist_part/final.gds,$(THREADS))
+
+build/hist_top_eco/final.odb: build/hist_top_eco/finish.stamp
+	$(call eco_step,hist_top_eco,flow/finish.tcl,finish)
+
+# The cone search must refuse a patched netlist in which a register was renamed.
+ECO_CONES_CASE := tests/cases/eco_cones/renamed_register
+
+eco-cones-case: build/hist_top/synth.v build/hist_top_eco/synth.v scripts/eco_cones.py
+	@mkdir -p build/eco_cones_case
+	sed -f $(ECO_CONES_CASE).sed build/hist_top_eco/synth.v > build/eco_cones_case/patched.v
+	! python3 scripts/eco_cones.py --frozen build/hist_top/synth.v --patched build/eco_cones_case/patched.v \
+		$(foreach lib,$(STDCELL_SLOW) $(SRAM_SLOW) $(BOX_LIBS_hist_top),--lib $(lib)) --output build/eco_cones_case/cones.tcl \
+		> build/eco_cones_case/renamed_register.log 2>&1
+	@while read -r line; do grep -qF "$$line" build/eco_cones_case/renamed_register.log \
+		|| { echo "renamed register: '$$line' not reported"; exit 1; }; done < $(ECO_CONES_CASE).expected
+	@echo "renamed register: caught"
+
+eco-route: build/hist_top_eco/route.odb
+eco: build/hist_top_eco/final.odb
+
+# Reset-order runs of the patched testbench
+# They run on the patched RTL and must pass. The first of them must fail on the
+# frozen RTL, whose view handshake stays unknown after a reset of 4 core cycles.
+ECO_BENCH_RUNS := reset_orders reset_alone
+ECO_BENCH_CASE := tests/cases/eco_bench/frozen_rtl
+
+# $1 RTL folder, $2 run, $3 log
+eco_bench_run = sed -e 's\#^-y rtl$$\#-y $1\#' -e 's\#^rtl/\#$1/\#' -e 's\#^tb/\#$(ECO_DIR)/tb/\#' $(ECO_DIR)/tb/files.f > $3.f \
+	&& $(SIMULATE_NETLIST) -f $3.f --top hist_tb +test=$2 > $3 2>&1
+
+build/eco_bench/%.pass: $(ECO_DIR)/sources
+	@mkdir -p $(@D)
+	$(call eco_bench_run,$(ECO_DIR)/rtl,$*,build/eco_bench/$*.log) || { tail -20 build/eco_bench/$*.log; exit 1; }
+	@tail -1 build/eco_bench/$*.log | grep -q '^BENCH PASS' || { tail -20 build/eco_bench/$*.log; exit 1; }
+	@echo "$*: BENCH PASS"
+	@touch $@
+
+eco-bench: $(foreach run,$(ECO_BENCH_RUNS),build/eco_bench/$(run).pass)
+
+eco-bench-case: $(ECO_DIR)/sources
+	@mkdir -p build/eco_bench/case
+	! { $(call eco_bench_run,rtl,reset_orders,build/eco_bench/case/frozen_rtl.log); }
+	@while read -r line; do grep -qF "$$line" build/eco_bench/case/frozen_rtl.log \
+		|| { echo "frozen RTL: '$$line' not reported"; exit 1; }; done < $(ECO_BENCH_CASE).expected
+	@echo "frozen RTL under a reset of 4 core cycles: caught"
+
 # Hand-off set of the top
 # The top's abstract, timing views and constraints are written like the
 # partition's, and go out with the layout, netlists and parasitics of both
 # levels.
-TOP_VIEWS_DIR := build/hist_top/views
+TOP_VIEWS_DIR := $(TOP_DIR)/views
 TOP_VIEW_FILES := $(TOP_VIEWS_DIR)/hist_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS_DIR)/hist_top_$(corner).lib) \
 	$(foreach mode,$(MODES_hist_top),$(TOP_VIEWS_DIR)/hist_top_$(mode).sdc)
 HANDOFF_DIR := build/handoff/hist_top
 CHAIN_MAP_DIR := build/chain_map
 
-build/hist_top/views.stamp: build/hist_top/route.odb FORCE
+# The views of the ECO'd top come from its own database, with the top's settings.
+top_step = $(if $(FLOW_LEVEL_$(CHECK_TOP)),$(call eco_step,$(CHECK_TOP),flow/$1.tcl,$2,$3),$(call layout_step,hist_top,$1,$2,$3))
+
+$(TOP_DIR)/views.stamp: $(TOP_DIR)/route.odb FORCE
 	$(call stamp,$< flow/views.tcl $(FLOW_SHARED_hist_top) constraints/hist_top_views.sdc $(SDC_ALL_hist_top),$(VIEW_CORNERS))
 
-$(TOP_VIEW_FILES) &: build/hist_top/views.stamp
+$(TOP_VIEW_FILES) &: $(TOP_DIR)/views.stamp
 	@mkdir -p $(TOP_VIEWS_DIR)
-	$(call layout_step,hist_top,views,views_lef,VIEW=lef)
-	$(call layout_step,hist_top,views,views_sdc,VIEW=sdc)
-	$(foreach corner,$(VIEW_CORNERS),$(call layout_step,hist_top,views,views_$(corner),VIEW=$(corner) SDC_VIEWS=constraints/hist_top_views.sdc)$(newline))
+	$(call top_step,views,views_lef,VIEW=lef)
+	$(call top_step,views,views_sdc,VIEW=sdc)
+	$(foreach corner,$(VIEW_CORNERS),$(call top_step,views,views_$(corner),VIEW=$(corner) SDC_VIEWS=constraints/hist_top_views.sdc)$(newline))
 
 # The set also carries the partition's layout and abstract, which the top's GDS
 # and LVS refer to, and the scan chain map with its cell order, written from the
 # final layouts. The check must pass before the set counts as written.
 HANDOFF_ORDER := hist_top_scan_order.tsv
 
-handoff: build/hist_top/final.odb build/hist_part/final.odb $(PART_LEF) $(TOP_VIEW_FILES) $(CHAIN_MAP_DIR)/chain_map.rst \
+HANDOFF_BUILD_hist_part := build/hist_part
+HANDOFF_BUILD_hist_top := $(TOP_DIR)
+
+handoff: $(TOP_DIR)/final.odb build/hist_part/final.odb $(PART_LEF) $(TOP_VIEW_FILES) $(CHAIN_MAP_DIR)/chain_map.rst \
 		$(CHAIN_MAP_DIR)/$(HANDOFF_ORDER) scripts/check_handoff.py
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	$(foreach level,$(LEVELS),cp build/$(level)/final.gds $(HANDOFF_DIR)/$(level).gds$(newline))
+	$(foreach level,$(LEVELS),cp $(HANDOFF_BUILD_$(level))/final.gds $(HANDOFF_DIR)/$(level).gds$(newline))
 	cp $(PART_LEF) $(TOP_VIEW_FILES) $(HANDOFF_DIR)/
-	$(foreach level,$(LEVELS),cp build/$(level)/final.v $(HANDOFF_DIR)/$(level).v$(newline))
-	$(foreach level,$(LEVELS),$(foreach corner,slow fast,cp build/$(level)/final_$(corner).spef $(HANDOFF_DIR)/$(level)_$(corner).spef$(newline)))
+	$(foreach level,$(LEVELS),cp $(HANDOFF_BUILD_$(level))/final.v $(HANDOFF_DIR)/$(level).v$(newline))
+	$(foreach level,$(LEVELS),$(foreach corner,slow fast,cp $(HANDOFF_BUILD_$(level))/final_$(corner).spef $(HANDOFF_DIR)/$(level)_$(corner).spef$(newline)))
 	cp $(CHAIN_MAP_DIR)/chain_map.rst $(CHAIN_MAP_DIR)/$(HANDOFF_ORDER) $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
 	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_DIR) --doc-chain-map doc/chain_map.rst
@@ -258,7 +394,7 @@ early: build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).odb $(VIEWS_$(LEVEL))
 
 # Picture of a level's last layout, for the documents
 # Pin sides and positions of the routed top, for chip integration
-doc/pins.rst: build/hist_top/final.def scripts/pin_table.py
+doc/pins.rst: $(TOP_DIR)/final.def scripts/pin_table.py
 	python3 scripts/pin_table.py --def $< --level hist_top > $@.tmp && mv $@.tmp $@
 
 pins: doc/pins.rst
@@ -280,10 +416,12 @@ spine-crossings: build/hist_top/$(CROSSINGS_STEP).odb scripts/spine_crossings.tc
 # Floorplan and scan targets
 # The top's chains are traced through the partition's layout.
 PART_DEF_hist_top := build/hist_part/$(LAST_STEP_hist_part).def
+PART_DEF_hist_top_eco := $(PART_DEF_hist_top)
 
+# An ECO'd level is held to its frozen level's targets and start.
 check-floorplan: build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).odb
-	python3 scripts/check_floorplan.py --level $(LEVEL) --def build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).def \
-		--start build/$(LEVEL)/scan_swap.def $(if $(PART_DEF_$(LEVEL)),--part-def $(PART_DEF_$(LEVEL)))
+	python3 scripts/check_floorplan.py --level $(call flow_level,$(LEVEL)) --def build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).def \
+		--start build/$(call flow_level,$(LEVEL))/scan_swap.def $(if $(PART_DEF_$(LEVEL)),--part-def $(PART_DEF_$(LEVEL)))
 
 # Scan chain map and shift simulation
 # The map is written from the placed layouts. The simulation flushes a pattern
@@ -291,21 +429,24 @@ check-floorplan: build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).odb
 # after the chain's length, which it takes from the map.
 SCAN_CHAINS_hist_part := 6
 SCAN_CHAINS_hist_top := 24
+SCAN_CHAINS_hist_top_eco := 24
 SCAN_LEVELS_hist_part := hist_part
 SCAN_LEVELS_hist_top := hist_part hist_top
+SCAN_LEVELS_hist_top_eco := hist_part hist_top_eco
 SCAN_DEFS_hist_part := --part-def build/hist_part/$(LAST_STEP_hist_part).def
 SCAN_DEFS_hist_top := $(SCAN_DEFS_hist_part) --top-def build/hist_top/$(LAST_STEP_hist_top).def
+SCAN_DEFS_hist_top_eco := $(SCAN_DEFS_hist_part) --top-def build/hist_top_eco/$(LAST_STEP_hist_top_eco).def
 SCAN_CASE := tests/cases/scan_shift/swapped_links
 
 $(CHAIN_MAP_DIR)/%.lengths $(CHAIN_MAP_DIR)/%.order: $$(foreach level,$$(SCAN_LEVELS_$$*),build/$$(level)/$$(LAST_STEP_$$(level)).odb) \
 		scripts/chain_map.py scripts/check_floorplan.py
 	@mkdir -p $(CHAIN_MAP_DIR)
-	python3 scripts/chain_map.py $(SCAN_DEFS_$*) --lengths $* $(CHAIN_MAP_DIR)/$*.lengths --order $(CHAIN_MAP_DIR)/$*.order
+	python3 scripts/chain_map.py $(SCAN_DEFS_$*) --lengths $(call flow_level,$*) $(CHAIN_MAP_DIR)/$*.lengths --order $(CHAIN_MAP_DIR)/$*.order
 
 $(CHAIN_MAP_DIR)/chain_map.rst $(CHAIN_MAP_DIR)/$(HANDOFF_ORDER) &: build/hist_part/$(LAST_STEP_hist_part).odb \
-		build/hist_top/$(LAST_STEP_hist_top).odb scripts/chain_map.py scripts/check_floorplan.py
+		$(TOP_DIR)/final.odb scripts/chain_map.py scripts/check_floorplan.py
 	@mkdir -p $(CHAIN_MAP_DIR)
-	python3 scripts/chain_map.py $(SCAN_DEFS_hist_top) --output $(CHAIN_MAP_DIR)/chain_map.rst --order $(CHAIN_MAP_DIR)/$(HANDOFF_ORDER)
+	python3 scripts/chain_map.py $(SCAN_DEFS_$(CHECK_TOP)) --output $(CHAIN_MAP_DIR)/chain_map.rst --order $(CHAIN_MAP_DIR)/$(HANDOFF_ORDER)
 
 doc/chain_map.rst: $(CHAIN_MAP_DIR)/chain_map.rst
 	cp $< $@
@@ -313,10 +454,10 @@ doc/chain_map.rst: $(CHAIN_MAP_DIR)/chain_map.rst
 chain-map: doc/chain_map.rst
 
 build/scan_shift/%.pass: $(CHAIN_MAP_DIR)/%.lengths tests/scan_shift/files.f tests/scan_shift/scan_shift_tb.sv \
-		tests/scan_shift/%_dut.sv
+		tests/scan_shift/$$(call flow_level,$$*)_dut.sv
 	@mkdir -p $(@D)
 	$(SIMULATE_NETLIST) -f tests/scan_shift/files.f $(foreach level,$(SCAN_LEVELS_$*),build/$(level)/$(LAST_STEP_$(level)).v) \
-		tests/scan_shift/$*_dut.sv --top scan_shift_tb -GCHAINS=$(SCAN_CHAINS_$*) +lengths=$< \
+		tests/scan_shift/$(call flow_level,$*)_dut.sv --top scan_shift_tb -GCHAINS=$(SCAN_CHAINS_$*) +lengths=$< \
 		> build/scan_shift/$*.log 2>&1 || { tail -20 build/scan_shift/$*.log; exit 1; }
 	@grep -h 'SCAN SHIFT' build/scan_shift/$*.log
 	@touch $@
@@ -340,8 +481,8 @@ RECORD_CASE := tests/cases/run_record
 # Stricter antenna check of the top's layout
 # The kit's deck counts a diode that only a higher metal joins, which hides
 # nets across a partition's edge. This one takes each metal as it is etched.
-strict-antenna: build/hist_top/final.odb scripts/strict_antenna.py
-	python3 scripts/strict_antenna.py --gds build/hist_top/final.gds --top hist_top \
+strict-antenna: $(TOP_DIR)/final.odb scripts/strict_antenna.py
+	python3 scripts/strict_antenna.py --gds $(TOP_DIR)/final.gds --top hist_top \
 		--out build/strict_antenna --threads $(THREADS)
 
 strict-antenna-case: scripts/strict_antenna.py tests/cases/strict_antenna/make_cases.py
@@ -373,14 +514,16 @@ SIGNOFF_RELEASE ?=
 signoff:
 	$(MAKE) LEVEL=hist_part finish views
 	$(MAKE) LEVEL=hist_top finish
+	$(MAKE) eco
 	$(SIGNOFF) run $(CONFIG_hist_part) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff/hist_part
-	$(SIGNOFF) run $(CONFIG_hist_top) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff/hist_top
+	$(SIGNOFF) run $(CONFIG_hist_top_eco) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff/hist_top_eco
 	$(MAKE) LEVEL=hist_part check-floorplan scan-shift
-	$(MAKE) LEVEL=hist_top check-floorplan scan-shift
+	$(MAKE) LEVEL=hist_top_eco check-floorplan scan-shift
 	$(MAKE) four-state four-state-case
 	$(MAKE) FOUR_STATE=netlist four-state
-	$(MAKE) netlist-sim netlist-sim-case
+	$(MAKE) netlist-sim netlist-sim-case netlist-reset-case
 	$(MAKE) NETLIST_START=random netlist-sim
+	$(MAKE) eco-bench eco-bench-case
 	$(MAKE) flat-timing
 	$(MAKE) strict-antenna
 	$(MAKE) handoff
@@ -419,10 +562,10 @@ build/model/%.pass: model/%.m
 # Four-state simulation through the resets
 # FOUR_STATE=netlist runs it on the last netlists of both levels instead of the RTL.
 FOUR_STATE ?= rtl
-FOUR_STATE_DESIGN_rtl := $(RTL_hist_top)
-FOUR_STATE_DESIGN_netlist := build/hist_part/$(LAST_STEP_hist_part).v build/hist_top/$(LAST_STEP_hist_top).v
-FOUR_STATE_DEPS_rtl := $(RTL_hist_top)
-FOUR_STATE_DEPS_netlist := build/hist_part/$(LAST_STEP_hist_part).odb build/hist_top/$(LAST_STEP_hist_top).odb
+FOUR_STATE_DESIGN_rtl := $(RTL_hist_top_eco)
+FOUR_STATE_DESIGN_netlist := build/hist_part/$(LAST_STEP_hist_part).v $(TOP_DIR)/final.v
+FOUR_STATE_DEPS_rtl := $(ECO_DIR)/sources
+FOUR_STATE_DEPS_netlist := build/hist_part/$(LAST_STEP_hist_part).odb $(TOP_DIR)/final.odb
 FOUR_STATE_CASE := tests/cases/four_state/readout_valid_no_reset
 
 build/four_state/%.pass: $$(FOUR_STATE_DEPS_$$*) tests/four_state/files.f tests/four_state/four_state_tb.sv
@@ -475,9 +618,12 @@ NETLIST_START ?= x
 NETLIST_SEED ?= 1
 NETLIST_RUNS ?= bist_tap bist_faults bist_apb tap
 NETLIST_SIM_TIMEOUT ?= 3600
-NETLIST_FILES := $(NETLIST_BUILD)/hist_part/$(LAST_STEP_hist_part).v $(NETLIST_BUILD)/hist_top/$(LAST_STEP_hist_top).v
-NETLIST_DEPS := $(NETLIST_BUILD)/hist_part/$(LAST_STEP_hist_part).odb $(NETLIST_BUILD)/hist_top/$(LAST_STEP_hist_top).odb
-NETLIST_BENCH := tests/netlist_sim/files.f tests/netlist_sim/netlist_tb.sv tb/hist_ref_pkg.sv $(wildcard tb/models/*.sv)
+NETLIST_FILES := $(NETLIST_BUILD)/hist_part/$(LAST_STEP_hist_part).v $(NETLIST_BUILD)/$(CHECK_TOP)/final.v
+NETLIST_DEPS := $(NETLIST_BUILD)/hist_part/$(LAST_STEP_hist_part).odb $(NETLIST_BUILD)/$(CHECK_TOP)/final.odb
+# The bench is the patched copy, whose resets last the specification's 4 core
+# cycles.
+NETLIST_FILELIST := $(ECO_DIR)/netlist_files.f
+NETLIST_BENCH := $(NETLIST_FILELIST) $(ECO_DIR)/tests/netlist_sim/netlist_tb.sv tb/hist_ref_pkg.sv $(wildcard tb/models/*.sv)
 NETLIST_CASE := tests/cases/netlist_sim/planted_faults
 # The SRAM models plant their faults only in a run that names the bist_tap test.
 NETLIST_ARGS_bist_faults := +test=bist_tap
@@ -486,15 +632,15 @@ NETLIST_ARGS_x := +start=x
 
 # $1 run, $2 start, $3 log, $4 more arguments
 define simulate_netlist
-timeout $(NETLIST_SIM_TIMEOUT) $(SIMULATE_NETLIST) -f tests/netlist_sim/files.f $(NETLIST_FILES) --top netlist_tb \
+timeout $(NETLIST_SIM_TIMEOUT) $(SIMULATE_NETLIST) -f $(NETLIST_FILELIST) $(NETLIST_FILES) --top netlist_tb \
 	+run=$1 $(NETLIST_ARGS_$2) $4 > $3 2>&1
 endef
 
-build/netlist_sim/inputs.stamp: $(NETLIST_DEPS) FORCE
+build/netlist_sim/inputs.stamp: $(NETLIST_DEPS) $(ECO_DIR)/sources FORCE
 	@test "$$(sha256sum < $(NETLIST_BUILD)/hist_part/final.gds | cut -d' ' -f1)" \
-		= "$$(awk '$$2 == "build/hist_part/final.gds" {print $$1}' $(NETLIST_BUILD)/hist_top/finish.stamp)" \
+		= "$$(awk '$$2 == "build/hist_part/final.gds" {print $$1}' $(NETLIST_BUILD)/$(CHECK_TOP)/finish.stamp)" \
 		|| { echo "$(NETLIST_BUILD): the top was finished with another partition layout"; exit 1; }
-	$(call stamp,$(NETLIST_FILES) $(NETLIST_BENCH),$(NETLIST_BUILD))
+	$(call stamp,$(NETLIST_FILES) $(NETLIST_BENCH),$(NETLIST_BUILD) $(CHECK_TOP))
 
 build/netlist_sim/%.pass: build/netlist_sim/inputs.stamp
 	@mkdir -p $(@D)
@@ -515,14 +661,26 @@ netlist-sim-case: build/netlist_sim/inputs.stamp
 		|| { echo "planted faults: '$$line' not reported"; exit 1; }; done < $(NETLIST_CASE).expected
 	@echo "planted faults: caught"
 
+# The whole-netlist bench must fail on the frozen top, whose TAP view stays
+# unknown after a reset of 4 core cycles from X.
+NETLIST_RESET_CASE := tests/cases/netlist_sim/frozen_top_reset
+
+netlist-reset-case: build/hist_part/$(LAST_STEP_hist_part).odb build/hist_top/final.odb $(ECO_DIR)/sources
+	@mkdir -p build/netlist_sim/case
+	! timeout $(NETLIST_SIM_TIMEOUT) $(SIMULATE_NETLIST) -f $(NETLIST_FILELIST) build/hist_part/$(LAST_STEP_hist_part).v \
+		build/hist_top/final.v --top netlist_tb $$(cat $(NETLIST_RESET_CASE).args) > build/netlist_sim/case/frozen_top_reset.log 2>&1
+	@while read -r line; do grep -qF "$$line" build/netlist_sim/case/frozen_top_reset.log \
+		|| { echo "frozen top: '$$line' not reported"; exit 1; }; done < $(NETLIST_RESET_CASE).expected
+	@echo "frozen top under a reset of 4 core cycles: caught"
+
 # Flat timing across the levels
 # Each corner is timed in a session of its own. Until a level has its SPEF,
 # FLAT_ESTIMATE=1 lets the placement estimate stand in, and the result says so.
 FLAT_CORNERS := slow fast
 FLAT_ESTIMATE ?= 0
-FLAT_INPUTS := PART_NETLIST=build/hist_part/$(LAST_STEP_hist_part).v TOP_NETLIST=build/hist_top/$(LAST_STEP_hist_top).v \
+FLAT_INPUTS := PART_NETLIST=build/hist_part/$(LAST_STEP_hist_part).v TOP_NETLIST=$(TOP_DIR)/final.v \
 	PART_SPEF_SLOW=build/hist_part/$(LAST_STEP_hist_part)_slow.spef PART_SPEF_FAST=build/hist_part/$(LAST_STEP_hist_part)_fast.spef \
-	TOP_SPEF_SLOW=build/hist_top/$(LAST_STEP_hist_top)_slow.spef TOP_SPEF_FAST=build/hist_top/$(LAST_STEP_hist_top)_fast.spef \
+	TOP_SPEF_SLOW=$(TOP_DIR)/final_slow.spef TOP_SPEF_FAST=$(TOP_DIR)/final_fast.spef \
 	PART_SPEF_ESTIMATE=build/flat_timing/hist_part_estimate.spef TOP_SPEF_ESTIMATE=build/flat_timing/hist_top_estimate.spef \
 	MODES="$(MODES_hist_top)" THREADS=$(THREADS)
 FLAT_ESTIMATES := $(if $(filter 1,$(FLAT_ESTIMATE)),build/flat_timing/hist_part_estimate.spef build/flat_timing/hist_top_estimate.spef)
@@ -536,14 +694,14 @@ build/flat_timing/%_estimate.spef: build/%/$$(LAST_STEP_$$*).odb scripts/estimat
 # the partitions' views, so that the ports count from the same registers as at
 # sign-off.
 TOP_SDC_DIR := build/flat_timing/constraints
-TOP_SPEF_FOR = $(if $(filter 1,$(FLAT_ESTIMATE)),build/flat_timing/hist_top_estimate.spef,build/hist_top/$(LAST_STEP_hist_top)_$1.spef)
+TOP_SPEF_FOR = $(if $(filter 1,$(FLAT_ESTIMATE)),build/flat_timing/hist_top_estimate.spef,$(TOP_DIR)/final_$1.spef)
 
 flat-timing: $(FLAT_ESTIMATES) $(PART_LIBS)
 	@mkdir -p build/flat_timing
 	@rm -rf $(TOP_SDC_DIR)
 	@status=0; for corner in $(FLAT_CORNERS); do \
-		env TOP_NETLIST=build/hist_top/$(LAST_STEP_hist_top).v TOP_SPEF=$(call TOP_SPEF_FOR,$$corner) MODES="$(MODES_hist_top)" THREADS=$(THREADS) \
-			CORNER=$$corner REPORT_DIR=$(TOP_SDC_DIR) BUILD_DIR=build/hist_top \
+		env TOP_NETLIST=$(TOP_DIR)/final.v TOP_SPEF=$(call TOP_SPEF_FOR,$$corner) MODES="$(MODES_hist_top)" THREADS=$(THREADS) \
+			CORNER=$$corner REPORT_DIR=$(TOP_SDC_DIR) BUILD_DIR=$(TOP_DIR) \
 			$(LAYOUT_SESSION) scripts/top_constraints.tcl > build/flat_timing/constraints_$$corner.log 2>&1 \
 			|| echo "top constraints at the $$corner corner not resolved, see build/flat_timing/constraints_$$corner.log"; \
 		env $(FLAT_INPUTS) ESTIMATE=$(FLAT_ESTIMATE) CORNER=$$corner REPORT_DIR=build/flat_timing TOP_SDC_DIR=$(TOP_SDC_DIR) \
@@ -562,7 +720,7 @@ flat-timing-case: build/flat_timing/hist_part_estimate.spef build/flat_timing/hi
 		$(LAYOUT_SESSION) scripts/top_constraints.tcl > build/flat_timing/case_constraints.log 2>&1
 	@for case in $(FLAT_CASES); do name=$$(basename $$case); \
 		if env $(FLAT_INPUTS) ESTIMATE=1 $$(cat $$case.env) CORNER=slow MODES=func REPORT_DIR=build/flat_timing/case/$$name \
-			TOP_SDC_DIR=build/flat_timing/case $(LAYOUT_SESSION) scripts/flat_timing.tcl > build/flat_timing/case_$$name.log 2>&1; then \
+			TOP_NETLIST=build/hist_top/final.v TOP_SDC_DIR=build/flat_timing/case $(LAYOUT_SESSION) scripts/flat_timing.tcl > build/flat_timing/case_$$name.log 2>&1; then \
 			echo "$$name: passed"; exit 1; fi; \
 		while read -r line; do grep -qF "$$line" build/flat_timing/case_$$name.log \
 			|| { echo "$$name: '$$line' not reported"; exit 1; }; done < $$case.expected; \
@@ -574,6 +732,7 @@ flat-timing-case: build/flat_timing/hist_part_estimate.spef build/flat_timing/hi
 CI_STEPS := $(foreach level,$(LEVELS),bench-$(level) synth-$(level) floorplan-$(level) place-$(level) \
 	finish-$(level) early-$(level) check-floorplan-$(level) equivalence-$(level) scan-shift-$(level)) \
 	views-hist_part scan-shift-case four-state four-state-case run-record-case strict-antenna-case handoff-case \
+	eco-sources bench-hist_top_eco eco equivalence-hist_top_eco eco-bench netlist-reset-case \
 	netlist-sim netlist-sim-random netlist-sim-case flat-timing-case
 
 define ci_step
@@ -624,7 +783,7 @@ ci-scan-shift-%: ci-last-%
 ci-scan-shift-case: ci-finish-hist_part
 	$(call ci_step,scan-shift-case,$(MAKE) --no-print-directory scan-shift-case)
 
-ci-four-state:
+ci-four-state: ci-eco-sources
 	$(call ci_step,four-state,$(MAKE) --no-print-directory four-state)
 
 ci-run-record-case:
@@ -636,15 +795,36 @@ ci-strict-antenna-case:
 ci-handoff-case:
 	$(call ci_step,handoff-case,$(MAKE) --no-print-directory handoff-case)
 
+# The ECO on the frozen top, through routing and the top's finish, and the
+# equivalence of its netlist with the patched RTL
+# The patched copies are made once, ahead of every step that reads them.
+ci-eco-sources:
+	$(call ci_step,eco-sources,$(MAKE) --no-print-directory eco-sources)
+
+ci-bench-hist_top_eco: ci-eco-sources
+	$(call ci_step,bench-hist_top_eco,$(SIGNOFF) run $(CONFIG_hist_top_eco) --only lock$(comma)design$(comma)bench -j $(THREADS) --out build/signoff_ci/hist_top_eco)
+
+ci-eco: ci-finish-hist_top ci-eco-sources
+	$(call ci_step,eco,$(MAKE) --no-print-directory eco eco-cones-case)
+
+ci-equivalence-hist_top_eco: ci-eco
+	$(call ci_step,equivalence-hist_top_eco,$(MAKE) --no-print-directory LEVEL=hist_top_eco equivalence)
+
+ci-eco-bench: ci-eco-sources
+	$(call ci_step,eco-bench,$(MAKE) --no-print-directory eco-bench eco-bench-case)
+
+ci-netlist-reset-case: ci-last-hist_part ci-last-hist_top ci-eco-sources
+	$(call ci_step,netlist-reset-case,$(MAKE) --no-print-directory netlist-reset-case)
+
 # Every run from X, and BIST from the TAP alone from a random state, which
-# takes about three minutes.
-ci-netlist-sim: ci-last-hist_part ci-last-hist_top
+# takes about three minutes, on the ECO'd top
+ci-netlist-sim: ci-last-hist_part ci-eco
 	$(call ci_step,netlist-sim,$(MAKE) --no-print-directory netlist-sim)
 
-ci-netlist-sim-random: ci-last-hist_part ci-last-hist_top
+ci-netlist-sim-random: ci-last-hist_part ci-eco
 	$(call ci_step,netlist-sim-random,$(MAKE) --no-print-directory NETLIST_START=random NETLIST_RUNS=bist_tap netlist-sim)
 
-ci-netlist-sim-case: ci-last-hist_part ci-last-hist_top
+ci-netlist-sim-case: ci-last-hist_part ci-eco
 	$(call ci_step,netlist-sim-case,$(MAKE) --no-print-directory netlist-sim-case)
 
 ci-four-state-case:
