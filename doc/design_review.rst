@@ -514,8 +514,71 @@ the cases below.
        it is acknowledged, as before.
      - the four whole-netlist runs on the RTL from X, and on the netlists
        of 2a364c3 from X once the bench holds the resets for four tck
-       periods (``runs/netlist_sim.rst``); the ``tap`` run's core reset
-       under a raised view with tck stopped
+       periods (``runs/netlist_sim.rst``), and on the ECO'd top with a reset
+       of 4 core cycles (row o); the ``tap`` run's core reset under a raised
+       view with tck stopped
+   * - o
+     - All three resets are asserted together for the specification's 4 core
+       cycles, from X, with no tck edge in that time. The core closes the
+       view, but ``u_tap.u_valid_sync`` has no reset, so the core's copy of
+       the acknowledgment stays unknown, the view state turns unknown at the
+       first edge after the release, and every MBIST_STATUS capture of the
+       netlist is unknown. Row n's fix held only because the whole-netlist
+       bench kept the resets low for four tck periods.
+     - moderate
+     - ECO of release 1.2: the pair is cleared through the kit OR gate
+       ``u_tap.u_valid_reset`` while the TAP reset and the core's
+       asynchronous reset are both asserted. A TAP reset alone leaves it
+       following the core's flag, so the hazard of row n does not come back.
+       No flop is added.
+     - the whole-netlist runs from X with a reset of 4 core cycles on the
+       ECO'd top; the same bench fails on the frozen top
+       (``tests/cases/netlist_sim/frozen_top_reset``); the ``reset_orders``
+       and ``reset_alone`` runs of the patched testbench, and the first of
+       them failing on the frozen RTL (``make eco-bench eco-bench-case``)
+   * - p
+     - The new clear is a crossing that sign-off does not know. In func,
+       mbist and tap mode ``u_core_reset.release_chain[1]`` (core_clk) now
+       reaches the reset pins of ``u_tap.u_valid_sync.meta`` and
+       ``u_tap.u_valid_sync.q`` (tck) through the core reset's bypass
+       multiplexer and ``u_valid_reset``. No ``[[crossing]]`` entry of
+       ``signoff/hist_top_eco.toml`` names it, so the crossings check fails
+       with 2 unlisted crossings in each of the three modes.
+     - moderate
+     - List it in the ECO's configuration as a reset crossing, from
+       ``u_core_reset.release_chain[1]`` to the two synchronizer flops in
+       func, mbist and tap, with the reason that the core's reset clears the
+       TAP's valid synchronizer only while the TAP reset is asserted too.
+       With that entry the same check passes 18 of 18 items. Shift and
+       capture need nothing, because the reset pins' ``other`` entry already
+       takes the pin paths there.
+     - the crossings check of ``signoff/hist_top_eco.toml`` on the ECO'd
+       top's final layout
+   * - q
+     - The clear is not limited to the overlap of the pins, and its release
+       is not always on tck with the closed flag at the input, as the patch's
+       comment says. After power-up with tck stopped, ``tck_rst_n`` stays low
+       however long ``tap_trst_n`` has been high. A core reset 300 ns later,
+       with the TAP pin high throughout, then clears the synchronizer at
+       once. The core sees a core reset alone and keeps its raised view, so
+       the clear ends at the core's release, on a core_clk edge, with
+       ``view_valid_q`` at 1 at the first flop's D. The same happens when a
+       TAP pulse shorter than a core cycle falls inside a core reset and the
+       core's copy of the pin misses it (worked by hand). The specification
+       still says that the tck domain releases its resets on tck, and row
+       n's worked cases still say that the valid synchronizer has no reset.
+     - low, no RTL fix
+     - None in the RTL. A release with D at 1 can only make the first flop
+       metastable, since the second flop's D equals its reset value at that
+       moment, and the core holds the raised view until the acknowledgment
+       comes. The comment in ``top_tap`` now says that the clear lasts while
+       both resets are low and may end on core_clk with the flag high, and
+       the specification's reset section names this pair as the one tck
+       pair whose clear can end on core_clk.
+     - no run of our own reproduces the 300 ns case, whose only effect is a
+       later acknowledgment and which is not visible at the pins; the four
+       whole-netlist runs from X on the ECO'd netlists, and the
+       ``reset_orders`` run of the patched testbench (``make eco-bench``)
 
 We worked these cases through the handshake. The figures assume the 50 ns
 ``tap_tck`` period, which is longer than the three core cycles (23.4 ns) that
@@ -531,9 +594,41 @@ the synchronized TAP reset may trail the pin.
   reset is not seen, so the view stays raised until the acknowledgment, and
   the core reloads only after the acknowledgment has fallen.
 * TAP reset alone. The view logic uses the TAP reset only during a core
-  reset, and the valid synchronizer has no reset, so the acknowledgment
-  keeps following the flag and the handshake goes on.
+  reset, and the valid synchronizer is not cleared by the TAP reset alone
+  (in 1.1 it had no reset, and since the ECO of 1.2 it is cleared only while
+  the core reset is asserted too), so the acknowledgment keeps following the
+  flag and the handshake goes on.
 * Resets that overlap only briefly. The view closes only at a core edge
   where both are seen asserted. The pin was then low at most three core
   cycles earlier, so the TAP is still at least 14 tck edges from a capture.
   Where no edge sees both, the core reset acts alone, as above.
+
+For the ECO (rows o to q) the reviewer worked these cases through the patched
+RTL, cycle by cycle, and ran random resets on a copy of it.
+
+* All three resets for exactly 4 core cycles from X, with no tck edge. Both
+  inputs of ``u_valid_reset`` fall with the pins, so the pair is 0 at once
+  and the core's copy of the acknowledgment holds 0 after two core edges. The
+  view closes at the third edge and loads the reset view at the first edge
+  after ``rst_sync_n`` rises. Every handshake flop was known from 19.5 ns in
+  the RTL run, and the first MBIST_STATUS capture read 0.
+* TAP reset alone, in each view state. The core's asynchronous reset stays
+  high, so the pair follows the core's flag as before the patch. A TAP reset
+  that starts in the two core edges after the core pin rises is the only
+  exception, and its clear can only delay an acknowledgment.
+* Core reset alone with a running TAP. ``tck_rst_n`` is high, so nothing
+  changes, and a raised view stays raised with tck stopped.
+* Resets that overlap only briefly, in both orders, and a 3 ns TAP pulse
+  inside a core reset. Each edge at which the core closes the view lies
+  inside the clear, and the latest comes 23.4 ns after the TAP pin rises,
+  while ``tck_rst_n`` rises at least 50 ns after it, so no 1 is left in the
+  pair behind a closed view.
+* Release order, glitches and test modes. A release through the TAP side is
+  timed on tck. A dip of the OR output needs one reset to fall, and the TAP
+  is then entering reset or at least 13 edges from a capture. With
+  ``test_mode`` at 1 the clear is the OR of the two pins, which the tester
+  holds high, and ``u_tap*`` is outside the scan chains.
+* Six seeds of 300 random resets each, a third of them with tck stopped, gave
+  no view load with a 1 in the pair, no unknown capture and no capture of the
+  view from before overlapping resets. The unpatched RTL gave one load with a
+  1 in the pair (seed 3).

@@ -433,7 +433,15 @@ held for at least 4 core cycles. In ``test_mode`` both outputs of every
 ``reset_sync`` follow the pin, so that scan controls reset.
 
 The pclk and tck domains use the asynchronous assertion and the synchronized
-release.
+release. One tck pair is the exception. The TAP's copy of the core's view
+valid flag (``u_tap.u_valid_sync``) is cleared while the TAP reset and the
+core's asynchronous reset are both asserted, through the kit OR gate
+``u_tap.u_valid_reset``, so that resets of the specification's 4 core cycles
+leave the status view known without a tck edge. That clear may end on a
+core_clk edge, with the valid flag high at the first flop's input. Only that
+first flop can then go metastable, as in any synchronizer. A TAP reset alone
+leaves the pair following the core's flag. Release 1.2 adds the gate as an
+ECO on the routed 1.1 top (``runs/eco.rst``).
 
 Resetting one domain alone leaves the others running. In short, a core reset
 returns all core state to reset, aborts BIST and any readout, keeps the code

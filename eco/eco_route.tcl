@@ -67,3 +67,7 @@ check_placement
 
 write_db $build_dir/route.odb
 write_def $build_dir/route.def
+
+# extraction by corner, which the top's views read beside the database
+source flow/wire_rc.tcl
+write_corner_parasitics $build_dir/route

@@ -161,6 +161,43 @@ are then reported in macros 0, 1, 2 and 14 of the partitions and in all four
 code-table macros 16 to 19, at first failing addresses 0x0AA, 0x155, 0x063,
 0x1A5, 0x0FF, 0x064, 0x03C and 0x007.
 
+Runs from X with a reset of 4 core cycles (release 1.2)
+--------------------------------------------------------
+
+Holding the resets for four tck periods hid a reset rule that the
+specification does not state. The bench is now patched (``eco/netlist_sim.patch``,
+applied to a copy in ``build/eco``): ``reset_all`` waits for a rising tck edge
+and the next core edge, asserts all three resets 1.1 ns later, holds them for
+exactly 4 core periods and releases them with the old staggers, so no rising
+tck edge falls inside any reset. On the frozen 1.1 top every MBIST_STATUS read
+of the ``tap`` run is then unknown, which is kept as the bad case
+``tests/cases/netlist_sim/frozen_top_reset`` (``make netlist-reset-case``):
+
+::
+
+   ERROR at 44232.1 ns: MBIST_STATUS after reset: captured 0000000000000xxxxxxxxxxxxxxxxxxx..., expected 0000...
+   FATAL: build/eco/tests/netlist_sim/netlist_tb.sv:122: NETLIST SIM FAIL: run tap from x, 4 errors
+
+The ECO of release 1.2 clears the TAP's valid synchronizer while both resets
+are asserted (``runs/eco.rst``). On the candidate's build of the ECO'd top
+every run passed. BIST from the TAP takes 10,330 core cycles from Update-DR to
+done, one fewer than with the longer reset.
+
+=================  ===============  ========  ===========  ========
+run                start            result    core cycles  run time
+=================  ===============  ========  ===========  ========
+``bist_tap``       X                PASS      14,688       5 s
+``bist_faults``    X                PASS      14,688       5 s
+``bist_apb``       X                PASS      18,108       4 s
+``tap``            X                PASS      25,382       6 s
+``bist_tap``       random, seed 1   PASS      14,688       308 s
+``bist_faults``    random, seed 1   PASS      14,688       270 s
+``bist_apb``       random, seed 1   PASS      18,108       274 s
+``tap``            random, seed 1   PASS      25,382       407 s
+planted faults     X                caught    14,688
+frozen top         X                caught    ``tap``
+=================  ===============  ========  ===========  ========
+
 Not covered
 -----------
 
