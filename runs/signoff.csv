@@ -34,3 +34,21 @@ hist_top,setup_slack_ns,1.11666
 hist_top,synth_cells,12122
 hist_top,timed_endpoints,45703
 hist_top,wire_length_um,2.26867e+06
+hist_top_eco,bench_bank_updates_per_cycle,1
+hist_top_eco,bench_bist_cycles,10314
+hist_top_eco,bench_readout_cycles,4096
+hist_top_eco,bench_workload_end_ns,25467
+hist_top_eco,bench_workload_start_ns,16501
+hist_top_eco,cell_area_um2,370578
+hist_top_eco,core_area_um2,940792
+hist_top_eco,die_area_um2,6.9217e+06
+hist_top_eco,excepted_endpoints,9416
+hist_top_eco,exceptions,17
+hist_top_eco,hold_slack_ns,0.067786
+hist_top_eco,max_delays_ns,27.8125
+hist_top_eco,period_ns,7.8125
+hist_top_eco,power_mw,157.027
+hist_top_eco,setup_slack_ns,1.11668
+hist_top_eco,synth_cells,12142
+hist_top_eco,timed_endpoints,45713
+hist_top_eco,wire_length_um,2.26892e+06
