@@ -91,3 +91,75 @@ plain buffers carries the same value). The gate landed at (1,620.00,
 violations, and 6 nets changed their wires: the four with changed pins and
 two neighbours. The same run with the global route's adjustments set to 0
 gave the same 6 nets, so the flow's own adjustments stay.
+
+Results on the candidate
+------------------------
+
+The candidate's build of c178482 (four threads for the layout steps) was
+judged by ``signoff run signoff/hist_top_eco.toml --record -j 8``, after the
+partition's own run on the same build. The 1.1 configuration,
+``signoff/hist_top.toml``, ran beside it on the frozen database and passed
+its record check against the 1.1 figures::
+
+   PASS  frozen       6 of 6 items passed, 231 s
+   PASS  crossings    16 of 16 items passed, 382 s
+   PASS  goals        8 of 8 items passed, 0 s
+         cells_moved 0 (at most 0), cells_removed 0 (at most 0),
+         cells_added 1 (at most 2), nets_rerouted 6 (at most 8)
+   SIGNOFF PASS hist_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS hist_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The frozen check held placement, ports, pins, pin order, outline and clock
+tree with 0 changes. The crossings check found the new clear as 2 crossings
+of its ``reset`` entry from ``u_core_reset.release_chain[1]``, and no
+unlisted crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen 1.1 top
+     - ECO'd top
+   * - setup at slow (ns)
+     - +1.117
+     - +1.117
+   * - hold at fast (ns)
+     - +0.067879
+     - +0.067786
+   * - power (mW)
+     - 157.03
+     - 157.03
+   * - IR drop VDD, VSS
+     - 0.68625%, 0.87883%
+     - 0.68633%, 0.87875%
+   * - cells at synthesis
+     - 12,122
+     - 12,142
+   * - cell area (um2)
+     - 370,570
+     - 370,578
+   * - wire length (um)
+     - 2,268,675
+     - 2,268,923
+   * - timed endpoints
+     - 45,703
+     - 45,713
+
+The added gate is an ``sg13g2_or2_1`` of 2.40 x 3.78 um. Its clear path, from the
+core reset's release chain through the bypass multiplexer to the two flops,
+is bounded by the core-to-TAP maximum delay of one core period and passed
+with the rest of the slack check. The patched synthesis has 20 more cells
+than the frozen one, which is synthesis mapping the whole top again. The
+layout takes only the cone. The worst IR points are unchanged in place, a
+core clock buffer at (1,442.64, 219.75) um, and moved by less than 0.01
+points.
+
+Our own checks on the ECO'd top of the same build all passed: the floorplan
+check, scan shift through all 24 chains (844 to 845 flops), four-state on
+the patched RTL and on the netlists, the whole-netlist runs from X with the
+4-cycle reset and from a random state with the planted-fault case and the
+frozen top's bad case (``runs/netlist_sim.rst``), flat timing in every mode
+(setup +0.410 ns at slow, hold +0.068 ns at fast, every unconstrained endpoint
+listed), strict antenna (0 markers), the equivalence of the ECO'd netlist
+with the patched RTL, and the reset-order runs of the patched testbench with
+their bad case on the frozen RTL.
