@@ -329,3 +329,23 @@ the standard-cell area with scan flops, SRAMs excluded.
      - 883 at global route, none after routing
      - 0
      - 370,570 (top's own)
+   * - `reset ECO, first routing <eco.rst>`_
+     - uncommitted, before ed84fb9
+     - hist_top_eco
+     - ECO through detailed routing and finish, gate at the mean of its nets' pins
+     - +0.923 (flow's report, func slow)
+     - 0
+     - +0.060 (flow's report, func fast)
+     - 3 in the incremental global route
+     - 0 after routing; 17 nets rerouted, over the goal of 8
+     - 370,570 + 9 (top's own)
+   * - `1.2 candidate <eco.rst>`_
+     - c178482
+     - hist_top_eco
+     - ECO with the gate beside its flops; whole sign-off run with --record, SIGNOFF PASS
+     - +1.117
+     - 0
+     - +0.068
+     - none in the incremental global route
+     - 0; 1 cell added, 6 nets rerouted
+     - 370,578 (top's own)

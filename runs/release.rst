@@ -17,6 +17,59 @@ which the release run below was made.
      - a4d014a
      - release run, 6,269 s, both levels SIGNOFF PASS
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one functional ECO on the routed top: the
+TAP's copy of the status-view valid is cleared while the core reset and the
+TAP reset are both asserted, so the view is known after the specification's
+reset of 4 core cycles (``runs/eco.rst``). ``rtl/``, ``constraints/``,
+``flow/``, ``design.json`` and ``tb/`` hold 1.1, and ``make`` still rebuilds
+both 1.1 databases from them. The partition and its sign-off are 1.1's. The
+hand-off views of the top come from the ECO'd top's database.
+
+The ECO
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate (goal)
+     - result
+   * - cells added
+     - 1 (at most 2)
+     - 1, ``u_tap.u_valid_reset``
+   * - cells moved or removed
+     - 0 (0)
+     - 0
+   * - nets rerouted
+     - 4 (at most 8)
+     - 6: the four with changed pins and two neighbours
+   * - setup at slow, top
+     - 
+     - +1.117 ns before and after
+   * - hold at fast, top
+     - 
+     - +0.0679 ns before, +0.0678 ns after
+   * - IR drop VDD, VSS
+     - 
+     - 0.686%, 0.879% before and after
+
+Candidate on c178482
+~~~~~~~~~~~~~~~~~~~~
+
+The candidate's build ran the partition's whole sign-off, then the ECO'd
+top's with ``--record`` beside the 1.1 configuration on the frozen database::
+
+   SIGNOFF PASS hist_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS hist_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS hist_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every own check passed on the ECO'd top of that build (``runs/eco.rst``).
+A first attempt at the ECO's routing rerouted 17 nets, over the goal, and the
+cell was then placed beside the flops that it clears (``runs/eco.rst``).
+
 Release 1.1
 -----------
 
