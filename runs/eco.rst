@@ -163,3 +163,210 @@ frozen top's bad case (``runs/netlist_sim.rst``), flat timing in every mode
 listed), strict antenna (0 markers), the equivalence of the ECO'd netlist
 with the patched RTL, and the reset-order runs of the patched testbench with
 their bad case on the frozen RTL.
+
+VSS drop in the spine's west strip
+----------------------------------
+
+
+The ECO'd top passes its static IR check at 0.879% on VSS against the
+specification's 1.0%, but VSS was 0.68% in 1.0 and VDD is still 0.69%. The
+worst VSS point is the core clock buffer ``clkbuf_6_0_0_core_clk`` at
+(1,442.64, 222.63) um, at 10.545 mV. It sits on the VSS rail at y = 223.02 um,
+the lowest rail of the rows between partition 0 and code table 0 (the macro
+starts at y = 225.54 um), together with the TDC capture flops
+``u_capture.ts_half[*]``. The VDD rail beside it (y = 219.24 um) is the worst
+VDD point too, at 8.236 mV. Both figures come from sign-off's own outputs in
+``build/signoff/hist_top_eco/ir``::
+
+   clkbuf_6_0_0_core_clk,VSS,Metal1,1442.6400,222.6300,0.010545
+   FILLER_49_2922,VDD,Metal1,1436.1600,219.2400,1.191764
+   Worstcase IR drop: 1.05e-02 V
+   Percentage drop  : 0.88 %
+
+Cause
+~~~~~
+
+The strip's rows run from x = 1,435.68 to 1,527.36 um, between the 10 um
+halos of partition 0 and of code table 0. Two VDD straps (1,457.04 and
+1,507.44 um) lie over those rows, but only one VSS strap does, at
+1,482.24 um. The VSS strap at 1,431.84 um lies in the partition's halo,
+2.74 um short of the first site, so pdngen found no Metal1 rail under it and
+placed no stack there. It has 2 stacks in all, both on the channel rows, and
+its mirror image at 1,885.44 um has the same fault at the east edge of the
+spine. The VSS strap at 1,532.64 um lies in the code table's halo in the same
+way. Every row of the strip therefore drains its VSS current through one
+stack of 18 ohm (Via1 to Via4 at 4 ohm each, five cuts of 20 ohm, and a
+TopVia1 pair of 2 ohm),
+at up to 46.6 um along the rail from the end of the row, while VDD has two
+stacks a row. At the worst row the stack at 1,482.24 um carries 154.0 uA, against
+70.7 and 67.8 uA in the two VDD stacks.
+
+Nothing moved on the top's lattice between the releases. The partition's
+first VDD strap is at 12.72 um in its own frame in both, and the top's core
+starts at 33.12 um in both, so every TopMetal1 strap of the top and of the
+partitions lies at the same x. Each partition grew by 6.24 um towards the
+spine instead, so the spine's rows start 6.24 um further east (1,429.44 um
+in 1.0, worked from ``spine_width_min`` and the halo) and end 6.24 um
+further west. In 1.0 the outer VSS straps lay 1.30 um inside the rows at
+both ends, and VDD and VSS each had two straps over the west strip. The
+south taps did not move (829.32 and 2,487.96 um on a die of the same width),
+and the TopMetal2 straps did not either, so the path from the taps is 6 um
+longer at most.
+
+The floorplan's lattice check tests only that the mirrored straps meet the
+top's lattice. No check tests that each of the spine's straps lies over its
+rows, so a spine width with an outer strap inside a partition's halo is
+accepted. The grid is frozen, so this is listed and not mended.
+
+Where the drop goes
+~~~~~~~~~~~~~~~~~~~
+
+The figures below come from sign-off's current file and the kit's via and
+wire resistances (the rows of the current file are magnitudes without sign, so the
+direction is that of the drop, from the cells towards the taps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path to the worst point
+     - current
+     - drop (mV)
+   * - Metal1 rail, buffer to the stack (``u_capture.ts_half[80]`` at the
+       stack reads 10.210 mV)
+     - 82 uA
+     - 0.34
+   * - Metal1 to TopMetal1 stack at (1,482.24, 223.02)
+     - 154.0 uA
+     - 2.77
+   * - TopVia2 to the TopMetal2 strap at y = 223.02
+     - 297.7 uA
+     - 0.65
+   * - TopMetal2 straps, partitions' pins, ring and taps
+     - 
+     - 6.78
+   * - total, sign-off's worst VSS point
+     - 
+     - 10.545
+
+The TopMetal2 strap at y = 223.02 um carries 440 uA west of the stack and
+143 uA east of it, so most of the spine's current at this height leaves
+westwards towards partition 0 and the tap at 829.32 um. The spine's Metal1
+stacks carry 26.67 mA on each rail, but VSS loads its two inner straps with
+nearly twice what each VDD strap of the strips takes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - strap x (um)
+     - stacks
+     - current (mA)
+     - largest stack (uA)
+     - with the outer stacks added
+   * - VSS 1,431.84
+     - 2
+     - 0.05
+     - 27
+     - 268, 4.50 mA, 77 uA
+   * - VSS 1,482.24
+     - 268
+     - 8.47
+     - 154
+     - 268, 4.87 mA, 77 uA
+   * - VSS 1,532.64 to 1,784.64 (six straps)
+     - 55 each
+     - 1.60 to 1.72
+     - 55 to 60
+     - 1.30 to 1.45 mA
+   * - VSS 1,835.04
+     - 268
+     - 8.14
+     - 98
+     - 268, 4.70 mA, 50 uA
+   * - VSS 1,885.44
+     - 2
+     - 0.07
+     - 38
+     - 268, 4.36 mA, 51 uA
+   * - VDD 1,457.04 and 1,507.44
+     - 267 each
+     - 4.93, 4.84
+     - 71, 68
+     - 
+   * - VDD 1,557.84 to 1,759.44 (five straps)
+     - 55 each
+     - 1.30 to 1.58
+     - 46 to 59
+     - 
+   * - VDD 1,809.84 and 1,860.24
+     - 267 each
+     - 4.65, 4.78
+     - 56, 57
+     - 
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+The 1.0 column is worked from the scripts of e912e4e, since no 1.0 build
+exists. The last column is our own what-if on a copy of the ECO'd layout,
+not a fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - 1.0 (from the scripts)
+     - ECO'd top
+     - what-if, outer VSS stacks added
+   * - spine width (um)
+     - 478.56
+     - 466.08
+     - 466.08
+   * - spine's rows, x (um)
+     - 1,429.44 to 1,887.84
+     - 1,435.68 to 1,881.60
+     - 1,435.68 to 1,881.60
+   * - VSS straps over the spine's rows
+     - 10
+     - 8
+     - 10
+   * - VDD straps over the spine's rows
+     - 9
+     - 9
+     - 9
+   * - VSS and VDD straps over the west strip's rows
+     - 2 and 2
+     - 1 and 2
+     - 2 and 2
+   * - VSS stack at the worst row (uA)
+     - 
+     - 154.0
+     - 76.8 and 77.2
+   * - VSS drop
+     - 0.68% (sign-off)
+     - 0.879% (sign-off)
+     - 0.714%, worst point moved to ``clkbuf_8_4__f_core_clk`` at (1,519.92, 222.63)
+   * - VDD drop
+     - 0.68% (sign-off)
+     - 0.686% (sign-off)
+     - not run
+
+We ran OpenROAD's ``analyze_power_grid``, with five sources a rail at the
+taps, on ``final.def`` with the LEF files of ``flow/hist_top.tcl``. It gave
+0.88% on VSS and 0.69% on VDD, as sign-off did. For the what-if the same run
+first carried each spine-wide VSS rail on in
+Metal1 under the two outer straps and added the inner straps' stack there
+(532 stacks). VSS then reads 8.574 mV (0.71%), near 1.0's 0.68%, and the
+worst point moves to the east end of the same row, 37 um from the nearest
+VSS stack, where the strap at 1,532.64 um lies in the code table's halo.
+That strap was in the halo in 1.0 as well.
+
+Not checked
+~~~~~~~~~~~
+
+The split of the drop beyond the TopVia2 (TopMetal2 straps, partitions'
+pins and ring) was not traced. A solve of the whole network for its node
+voltages, from the solver's SPICE netlist, did not converge, and its figures
+were not used, because OpenROAD's SPICE export stopped at the ninth current
+source. The
+1.0 figures rest on reasoning from e912e4e's scripts, not on a layout. VDD
+was not run with the what-if, and EM limits were not compared.
