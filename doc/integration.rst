@@ -71,7 +71,9 @@ count the clock port's driver twice. The partition's views leave test_mode,
 scan_en and bist_en free, because the top times all its modes with one view
 per corner. ``make handoff`` writes the same views for the top into
 ``build/handoff/hist_top``, with the layouts, netlists and parasitics of both
-levels, the scan chain map and a SHA256SUMS file:
+levels, the scan chain map and a SHA256SUMS file. From release 1.2 the top's
+files and views come from the ECO'd top's database (``build/hist_top_eco``)
+and the partition's from its own 1.1 database:
 
 ====================================  =============================================
 file                                  content
