@@ -16,6 +16,9 @@ which the release run below was made.
    * - 1.1
      - a4d014a
      - release run, 6,269 s, both levels SIGNOFF PASS
+   * - 1.2
+     - c178482
+     - release run, 6,558 s, partition and ECO'd top SIGNOFF PASS
 
 Release 1.2
 -----------
@@ -69,6 +72,41 @@ top's with ``--record`` beside the 1.1 configuration on the frozen database::
 Every own check passed on the ECO'd top of that build (``runs/eco.rst``).
 A first attempt at the ECO's routing rerouted 17 nets, over the goal, and the
 cell was then placed beside the flops that it clears (``runs/eco.rst``).
+
+The release run
+~~~~~~~~~~~~~~~
+
+``make signoff THREADS=4 SIGNOFF_THREADS=10 SIGNOFF_RELEASE=--release`` ran
+in one call on a fresh clone of c178482, the commit that adds the
+candidate's record, into an empty build folder with an empty HOME. It built
+both 1.1 levels from the frozen files, made the ECO, and ended with exit
+status 0 after 6,558 s, leaving the clone unchanged::
+
+   ECO CONES: 2 register pins, 1 cells, 2 anchors
+   eco_route: ran pass, placement pass, routed pass, route_violations pass, antennas pass
+   SIGNOFF PASS hist_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS hist_top_eco: 31 passed; not applicable: lock, rebuilt, faults
+   pass utilization  starting 63.06%, target 63.0% +- 1
+   SCAN SHIFT PASS: 24 chains, 844 to 845 flops, 1706 cycles
+   NETLIST SIM PASS: run tap from x, 25382 core cycles
+   frozen top under a reset of 4 core cycles: caught
+   reset_orders: BENCH PASS
+   frozen RTL under a reset of 4 core cycles: caught
+   flat timing func slow: setup 0.410 ns, hold 0.202 ns, ... PASS
+   STRICT ANTENNA PASS
+   HANDOFF PASS: 20 files
+
+The ECO'd top's run passed its goals (1 cell added, 6 nets rerouted, none
+moved or removed) and its record check, 20 of 20 figures, against the
+candidate's, and the partition's passed against 1.1's. Every own check of
+the candidate passed again on the same build: the floorplan check at both
+levels, scan shift, four-state on the patched RTL and on the netlists with
+its bad case, the whole-netlist runs from X after the 4-cycle reset and from
+a random state with the planted-fault case, the frozen top's bad case, the
+reset-order runs with their bad case, flat timing (+0.410 ns setup at slow,
++0.068 ns hold at fast), strict antenna (0 markers) and ``make handoff``.
+The clone has no lock beside it, so sign-off's lock check was not applicable
+there. It passed in the candidate's runs in the working checkout.
 
 Release 1.1
 -----------
