@@ -355,6 +355,7 @@ module hist_top (
     .tap_tdi(tap_tdi),
     .tap_tdo(tap_tdo),
     .test_mode(test_mode),
+    .core_rst_async_n(rst_async_n),
     .tap_launch_request(tap_launch_request),
     .tap_status(tap_status),
     .tap_status_valid(tap_status_valid),

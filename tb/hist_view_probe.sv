@@ -26,6 +26,22 @@ module hist_view_probe (
       else $error("view loaded while the TAP valid synchronizer holds %b%b", valid_first, valid_second);
   end
 
+  // Handshake known once the core is out of reset. From the unknown start, a reset of every
+  // domain as short as 4 core cycles with tck stopped must leave it so.
+  bit unknown_seen;
+
+  initial begin
+    unknown_seen = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (rst_sync_n === 1'b1 && !unknown_seen && $isunknown({view_state, view_load, valid_first, valid_second})) begin
+      unknown_seen <= 1'b1;
+      $error("view handshake unknown out of core reset: state %b load %b valid %b%b", view_state, view_load,
+             valid_first, valid_second);
+    end
+  end
+
   // core resets that meet a raised view in flight
   always @(posedge core_clk) begin
     if (!rst_sync_n && reset_before && view_state == VIEW_RAISED && tap_reset_seen_n
