@@ -40,6 +40,119 @@ proc snap {value pitch} {
   return [expr {floor($value / $pitch + 1e-6) * $pitch}]
 }
 
+# Rails carried to straps beside the rows
+# A strap that lies just past the end of a row, in a macro's halo, gets no
+# stack from pdngen, and the rail then drains through fewer stacks than the
+# pitch allows. Such a rail is carried on in Metal1 under the strap, clear
+# of the macro, and joined to it by a copy of a stack that pdngen built on
+# the same net.
+proc carry_rails_to_straps {reach clearance} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($reach * $dbu)}]
+  set clearance [expr {round($clearance * $dbu)}]
+  set metal1 [$tech findLayer Metal1]
+  set topmetal1 [$tech findLayer TopMetal1]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend keepouts [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+        [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    }
+  }
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set rails {}
+    set straps {}
+    set vias [dict create]
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getBlockVia]
+          if {$via ne "NULL"} {
+            set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+            set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            dict lappend vias "$x $y" $via
+          }
+        } elseif {[$sbox getTechLayer] eq $metal1 && [$sbox getWireShapeType] eq "FOLLOWPIN"} {
+          lappend rails [list $swire [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        } elseif {[$sbox getTechLayer] eq $topmetal1 && [$sbox getDY] > [$sbox getDX]} {
+          lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+    # a whole stack, from a via on Metal1 to one on TopMetal1, without the
+    # TopMetal2 via where a TopMetal2 strap crosses too
+    set stack {}
+    dict for {location list} $vias {
+      set list [lmap via $list {
+        if {[[$via getTopLayer] getName] eq "TopMetal2"} continue
+        set via
+      }]
+      set bottoms [lmap via $list {[$via getBottomLayer] getName}]
+      set tops [lmap via $list {[$via getTopLayer] getName}]
+      if {"Metal1" in $bottoms && "TopMetal1" in $tops} {
+        set stack $list
+        break
+      }
+    }
+    puts "$net_name stack copied: [lmap via $stack {$via getName}]"
+    if {$stack eq ""} {
+      error "no $net_name stack from Metal1 to TopMetal1 to copy"
+    }
+    set rail_ends {}
+    foreach rail $rails {
+      lassign $rail swire x0 y0 x1 y1
+      lappend rail_ends [list $x0 $y0] [list $x1 $y0]
+    }
+    set carried 0
+    foreach rail $rails {
+      lassign $rail swire x0 y0 x1 y1
+      foreach strap $straps {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {$sy0 > $y0 || $sy1 < $y1} {
+          continue
+        }
+        if {$sx0 >= $x1 && $sx1 - $x1 <= $reach} {
+          set span [list $x1 $sx1]
+        } elseif {$sx1 <= $x0 && $x0 - $sx0 <= $reach} {
+          set span [list $sx0 $x0]
+        } else {
+          continue
+        }
+        lassign $span ex0 ex1
+        # not into another rail, nor near a macro
+        set blocked 0
+        foreach rail_end $rail_ends {
+          lassign $rail_end rx ry
+          if {$ry == $y0 && $rx > $ex0 && $rx < $ex1} {
+            set blocked 1
+          }
+        }
+        foreach keepout $keepouts {
+          lassign $keepout kx0 ky0 kx1 ky1
+          if {$ex0 < $kx1 && $ex1 > $kx0 && $y0 - $clearance < $ky1 && $y1 + $clearance > $ky0} {
+            set blocked 1
+          }
+        }
+        if {$blocked} {
+          continue
+        }
+        odb::dbSBox_create $swire $metal1 $ex0 $y0 $ex1 $y1 FOLLOWPIN
+        set x [expr {($sx0 + $sx1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        foreach via $stack {
+          odb::dbSBox_create $swire $via $x $y STRIPE
+        }
+        incr carried
+      }
+    }
+    puts "rails carried to $net_name straps: $carried"
+  }
+}
+
 # design
 foreach lef $lef_files {
   read_lef $lef
@@ -417,6 +530,9 @@ if {$level eq "hist_part"} {
   add_pdn_connect -grid code -layers {Metal4 TopMetal1}
 }
 pdngen
+if {$level eq "hist_part"} {
+  carry_rails_to_straps $rail_reach $rail_clearance
+}
 
 if {$level eq "hist_top"} {
   # The core grid stops short of the partitions, so each partition strap is
@@ -463,6 +579,7 @@ if {$level eq "hist_top"} {
   define_pdn_grid -existing -name joins
   add_pdn_connect -grid joins -layers {TopMetal1 TopMetal2}
   pdngen
+  carry_rails_to_straps $rail_reach $rail_clearance
 
   # supply taps
   # Five taps a rail on the TopMetal2 ring, three on the north side and two

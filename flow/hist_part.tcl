@@ -77,6 +77,11 @@ set pin_groups_north {
 # spine's width, as long as the die stays centred there.
 set strap_axis 1625.52
 set rail_width 0.44
+# A strap at most rail_reach past a row's end, in a macro's halo, is joined
+# to the row's rail carried on in Metal1, rail_clearance or more from the
+# macro.
+set rail_reach 8.0
+set rail_clearance 2.0
 set strap_width 2.20
 set strap_pitch 50.40
 set sram_strap_width 2.00

@@ -107,6 +107,11 @@ set west_pin_reach 20.0
 
 # grid
 set rail_width 0.44
+# A strap at most rail_reach past a row's end, in a macro's halo, is joined
+# to the row's rail carried on in Metal1, rail_clearance or more from the
+# macro.
+set rail_reach 8.0
+set rail_clearance 2.0
 set ring_width 5.0
 set ring_spacing 2.0
 set ring_offset 4.5

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Holds a placed level and its flow settings to the floorplan and scan targets."""
+"""Holds a placed level and its flow settings to the floorplan, supply grid and scan targets."""
 
 import argparse
+import bisect
 import fnmatch
 import os
 import re
@@ -188,10 +189,19 @@ class Report:
             print("FAIL %-12s %s" % (area, message))
             self.failed.append(area)
 
-    def stale(self):
+    def stale(self, areas=None):
         """Pending rows of this level under which nothing failed."""
-        mine = {key for key in self.pending if key.startswith("floorplan/%s/" % self.level)}
+        mine = {key for key in self.pending if key.startswith("floorplan/%s/" % self.level)
+                and (areas is None or key.split("/")[2] in areas)}
         return sorted(mine - self.open)
+
+    def finish(self, areas=None):
+        for key in self.stale(areas):
+            print("FAIL pending     %s is listed but nothing under it fails" % key)
+            self.failed.append("pending")
+        print("%d checks failed" % len(self.failed) if self.failed else
+              "all checks pass" + (", %d open" % len(self.open) if self.open else ""))
+        return 1 if self.failed else 0
 
 
 def read_pending(path):
@@ -300,6 +310,362 @@ def check_chains(report, level, settings, design, scan_flops, part_def):
                  (len(unlatched), unlatched[:3]))
 
 
+# Power grid
+# A full stack joins a Metal1 rail to a TopMetal1 strap at one point, and a
+# rail must drain through at least this many of them.
+STACK_BOTTOM, STACK_TOP = "Metal1", "TopMetal1"
+RAIL_STACKS = 2
+LISTED_MISSES = 5
+ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+NET_VALUES = {"USE", "SOURCE", "WEIGHT", "VOLTAGE", "PATTERN", "ORIGINAL", "ESTCAP"}
+
+
+def read_lef_vias(paths):
+    """Routing and cut layers in stack order, and the layers of every fixed via."""
+    order, kinds, vias = [], {}, {}
+    for path in paths:
+        tokens = []
+        for line in open(path):
+            tokens += line.split("#", 1)[0].replace(";", " ; ").split()
+        at = 0
+        while at < len(tokens):
+            key = tokens[at].upper()
+            if key in ("LAYER", "VIA", "MACRO", "VIARULE", "SITE", "NONDEFAULTRULE") and at + 1 < len(tokens):
+                name = tokens[at + 1]
+                end = at + 2
+                while end + 1 < len(tokens) and not (tokens[end].upper() == "END" and tokens[end + 1] == name):
+                    end += 1
+                block = tokens[at + 2:end]
+                if key == "LAYER":
+                    kind = next((block[i + 1].upper() for i, word in enumerate(block[:-1])
+                                 if word.upper() == "TYPE"), "")
+                    if kind in ("ROUTING", "CUT") and name not in kinds:
+                        order.append(name)
+                        kinds[name] = kind
+                elif key == "VIA":
+                    vias[name] = via_layers(block)
+                at = end + 2
+            elif key in ("PROPERTYDEFINITIONS", "UNITS", "SPACING", "BEGINEXT"):
+                closing = "ENDEXT" if key == "BEGINEXT" else "END"
+                while at + 1 < len(tokens) and not (tokens[at].upper() == closing
+                                                    and (key == "BEGINEXT" or tokens[at + 1].upper() == key)):
+                    at += 1
+                at += 2
+            else:
+                at += 1
+    return order, kinds, vias
+
+
+def via_layers(words):
+    """Layers named by a via definition, from LAYERS or from its shapes."""
+    upper = [word.upper() for word in words]
+    if "LAYERS" in upper:
+        start = upper.index("LAYERS") + 1
+        return words[start:start + 3]
+    layers = []
+    for i, word in enumerate(upper[:-1]):
+        if word in ("LAYER", "RECT", "POLYGON") and words[i + 1] not in layers and not words[i + 1].startswith(("(", "-")):
+            if word == "LAYER" or (i and words[i - 1] == "+"):
+                layers.append(words[i + 1])
+    return layers
+
+
+def def_point(tokens, at, last):
+    """One ( x y [extension] ) of a DEF path, with * for the last point's value."""
+    end = tokens.index(")", at)
+    values = tokens[at + 1:end]
+    if tokens[at] != "(" or len(values) not in (2, 3):
+        raise ValueError("bad point %s" % " ".join(tokens[at:end + 1]))
+    if "*" in values[:2] and last is None:
+        raise ValueError("* with no point before it")
+    x = last[0] if values[0] == "*" else int(values[0])
+    y = last[1] if values[1] == "*" else int(values[1])
+    return (x, y, int(values[2]) if len(values) == 3 else 0), end + 1
+
+
+def path_box(width, start, end):
+    """Rectangle of a path segment. Special wiring ends flush unless an
+    extension is given."""
+    (x0, y0, e0), (x1, y1, e1) = sorted([start, end])
+    if y0 == y1 and x0 != x1:
+        return (x0 - e0, y0 - width / 2, x1 + e1, y0 + width / 2)
+    if x0 == x1 and y0 != y1:
+        return (x0 - width / 2, y0 - e0, x0 + width / 2, y1 + e1)
+    if (x0, y0) == (x1, y1):
+        return None
+    raise ValueError("diagonal segment ( %d %d ) ( %d %d )" % (x0, y0, x1, y1))
+
+
+def special_wiring(tokens, at, vias, cuts, wires, placed):
+    while True:
+        layer, width = tokens[at], int(tokens[at + 1])
+        at += 2
+        shape, last = "", None
+        while at < len(tokens):
+            token = tokens[at]
+            if token == "+" and tokens[at + 1].upper() in ("SHAPE", "STYLE", "MASK"):
+                if tokens[at + 1].upper() == "SHAPE":
+                    shape = tokens[at + 2].upper()
+                at += 3
+            elif token in ("NEW", "+"):
+                break
+            elif token == "MASK":
+                at += 2
+            elif token == "(":
+                here, at = def_point(tokens, at, last)
+                if last is not None and layer is not None:
+                    box = path_box(width, last, here)
+                    if box:
+                        wires.append((layer, shape, box))
+                last = here
+            elif token == "DO":
+                if not placed or tokens[at + 4].upper() != "STEP":
+                    raise ValueError("via array without a via")
+                name, x, y = placed.pop()
+                columns, rows, step_x, step_y = (int(tokens[at + i]) for i in (1, 3, 5, 6))
+                placed += [(name, x + i * step_x, y + j * step_y) for i in range(columns) for j in range(rows)]
+                at += 7
+            elif token.upper() in ORIENTS and placed:
+                at += 1
+            else:
+                if last is None:
+                    raise ValueError("via %s before any point" % token)
+                placed.append((token, last[0], last[1]))
+                # Later points of the path go on the via's other metal.
+                metals = [name for name in vias.get(token, []) if name not in cuts]
+                layer = metals[1 - metals.index(layer)] if len(metals) == 2 and layer in metals else None
+                at += 1
+        if at < len(tokens) and tokens[at] == "NEW":
+            at += 1
+            continue
+        return at
+
+
+def special_net(statement, vias, cuts):
+    """Wires and vias of one SPECIALNETS statement, in database units."""
+    tokens = re.findall(r"[()]|[^\s()]+", statement)
+    if len(tokens) < 2 or tokens[0] != "-":
+        raise ValueError("not a net")
+    wires, placed = [], []
+    at = 2
+    while at < len(tokens) and tokens[at] == "(":
+        at = tokens.index(")", at) + 1
+    while at < len(tokens):
+        if tokens[at] != "+" or at + 1 >= len(tokens):
+            raise ValueError("unexpected %s" % tokens[at])
+        key = tokens[at + 1].upper()
+        at += 2
+        if key in ("ROUTED", "FIXED", "COVER", "SHIELD"):
+            at = special_wiring(tokens, at + (key == "SHIELD"), vias, cuts, wires, placed)
+        elif key == "RECT":
+            layer = tokens[at]
+            at += 4 if tokens[at + 1:at + 3] == ["+", "MASK"] else 1
+            first, at = def_point(tokens, at, None)
+            second, at = def_point(tokens, at, None)
+            wires.append((layer, "RECT", (min(first[0], second[0]), min(first[1], second[1]),
+                                          max(first[0], second[0]), max(first[1], second[1]))))
+        elif key == "VIA":
+            name = tokens[at]
+            at += 1
+            while at < len(tokens) and tokens[at] != "(":
+                if tokens[at] == "+" and tokens[at + 1].upper() == "MASK":
+                    at += 3
+                elif tokens[at].upper() in ORIENTS:
+                    at += 1
+                else:
+                    raise ValueError("unexpected %s after + VIA" % tokens[at])
+            while at < len(tokens) and tokens[at] == "(":
+                point, at = def_point(tokens, at, None)
+                placed.append((name, point[0], point[1]))
+        elif key in NET_VALUES:
+            at += 1
+        elif key == "FIXEDBUMP":
+            pass
+        elif key == "PROPERTY":
+            while at < len(tokens) and tokens[at] != "+":
+                at += 1
+        else:
+            raise ValueError("+ %s" % key)
+    return tokens[1], wires, placed
+
+
+def read_supply(path, lef_vias, cuts, sites):
+    """Rows, special wiring and via definitions of a DEF, in database units."""
+    text = open(path).read()
+    units = re.search(r"^\s*UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if not units:
+        raise ValueError("no UNITS DISTANCE MICRONS")
+    scale = int(units.group(1))
+
+    rows = []
+    row_pattern = (r"^\s*ROW\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+"
+                   r"(?:\s+DO\s+(\d+)\s+BY\s+(\d+)(?:\s+STEP\s+(\d+)\s+(\d+))?)?")
+    for match in re.finditer(row_pattern, text, re.M):
+        name, site, x, y, columns, lines, step_x, step_y = match.groups()
+        if site not in sites:
+            raise ValueError("row %s on site %s, which no LEF defines" % (name, site))
+        width, height = (round(size * scale) for size in sites[site])
+        columns, lines = int(columns or 1), int(lines or 1)
+        step_x = int(step_x) if step_x else width
+        step_y = int(step_y) if step_y else height
+        for line in range(lines):
+            bottom = int(y) + line * step_y
+            rows.append((name if lines == 1 else "%s.%d" % (name, line),
+                         int(x), bottom, int(x) + (columns - 1) * step_x + width if lines == 1 else int(x) + width,
+                         bottom + height))
+
+    vias = dict(lef_vias)
+    for statement in def_statements(text, "VIAS"):
+        vias[statement.split()[1]] = via_layers(statement.replace("(", " ( ").split())
+
+    section = re.search(r"^SPECIALNETS\s+(\d+)\s*;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if not section:
+        raise ValueError("no SPECIALNETS section")
+    nets, unparsed = {}, []
+    statements = [statement.strip() for statement in section.group(2).split(";") if statement.strip()]
+    for statement in statements:
+        try:
+            name, wires, placed = special_net(statement, vias, cuts)
+        except (ValueError, IndexError) as error:
+            unparsed.append("%s: %s" % ((statement.split() + ["?", "?"])[1], error))
+            continue
+        net = nets.setdefault(name, {"wires": [], "vias": []})
+        net["wires"] += wires
+        net["vias"] += placed
+    if len(statements) != int(section.group(1)):
+        unparsed.append("%d statements, header says %s" % (len(statements), section.group(1)))
+    return {"scale": scale, "rows": rows, "vias": vias, "nets": nets, "unparsed": unparsed}
+
+
+def check_grid(report, def_path, lef_paths, sites):
+    order, kinds, lef_vias = read_lef_vias(lef_paths)
+    try:
+        supply = read_supply(def_path, lef_vias, {name for name, kind in kinds.items() if kind == "CUT"}, sites)
+    except (OSError, ValueError) as error:
+        report.check("grid", False, "can't read the supply wiring of %s: %s" % (def_path, error))
+        return
+    scale, rows, vias, nets = supply["scale"], supply["rows"], supply["vias"], supply["nets"]
+
+    def um(value):
+        return "%.2f" % (value / scale)
+
+    # stack definition
+    if STACK_BOTTOM not in order or STACK_TOP not in order:
+        report.check("grid", False, "%s or %s missing from the LEF layers" % (STACK_BOTTOM, STACK_TOP))
+        return
+    needed = {name for name in order[order.index(STACK_BOTTOM):order.index(STACK_TOP)] if kinds[name] == "CUT"}
+    used = {name for net in nets.values() for name, _, _ in net["vias"]}
+    unknown = sorted(name for name in used if name not in vias)
+    undefined = sorted(name for name in used if name in vias
+                       and (not vias[name] or any(layer not in kinds for layer in vias[name])))
+    report.check("grid", needed and not supply["unparsed"] and not unknown and not undefined and nets,
+                 "%d supply nets read, unparsed statements %s, vias in neither VIAS nor the LEF %s, "
+                 "vias on unknown layers %s" % (len(nets), supply["unparsed"][:LISTED_MISSES] or "none",
+                                                unknown[:LISTED_MISSES] or "none",
+                                                undefined[:LISTED_MISSES] or "none"))
+
+    # full stacks, and the straps and rails they join
+    stacks, straps, metal1, top_metal = {}, [], [], {}
+    for net, content in nets.items():
+        cuts = {}
+        for name, x, y in content["vias"]:
+            cuts.setdefault((x, y), set()).update(layer for layer in vias.get(name, []) if kinds.get(layer) == "CUT")
+        top_metal[net] = [box for layer, _, box in content["wires"] if layer == STACK_TOP]
+        for layer, shape, box in content["wires"]:
+            if layer == STACK_BOTTOM:
+                metal1.append((box, net))
+            elif layer == STACK_TOP and shape == "STRIPE" and box[3] - box[1] > box[2] - box[0]:
+                straps.append((box, net))
+        points = {}
+        for (x, y), found in cuts.items():
+            if needed <= found and any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in top_metal[net]):
+                points.setdefault(y, []).append(x)
+        stacks[net] = (sorted(points), {y: sorted(xs) for y, xs in points.items()})
+
+    def stacks_on(net, boxes):
+        ys, xs = stacks.get(net, ([], {}))
+        found = set()
+        for box in boxes:
+            for y in ys[bisect.bisect_left(ys, box[1]):bisect.bisect_right(ys, box[3])]:
+                line = xs[y]
+                found.update((x, y) for x in line[bisect.bisect_left(line, box[0]):bisect.bisect_right(line, box[2])])
+        return sorted(found)
+
+    # rails, one contiguous Metal1 run of one net along each row edge
+    metal1.sort(key=lambda item: item[0][1])
+    bottoms = [box[1] for box, _ in metal1]
+    tallest = max((box[3] - box[1] for box, _ in metal1), default=0)
+    runs_at = {}
+    for y in sorted({edge for row in rows for edge in (row[2], row[4])}):
+        pieces = {}
+        for box, net in metal1[bisect.bisect_left(bottoms, y - tallest):bisect.bisect_right(bottoms, y)]:
+            if box[1] <= y <= box[3]:
+                pieces.setdefault(net, []).append(box)
+        runs = []
+        for net, boxes in sorted(pieces.items()):
+            for box in sorted(boxes):
+                if runs and runs[-1]["net"] == net and box[0] <= runs[-1]["x1"]:
+                    runs[-1]["x1"] = max(runs[-1]["x1"], box[2])
+                    runs[-1]["boxes"].append(box)
+                else:
+                    runs.append({"net": net, "y": y, "x0": box[0], "x1": box[2], "boxes": [box]})
+        for run in runs:
+            run["stacks"] = stacks_on(run["net"], run["boxes"])
+        runs_at[y] = runs
+
+    bare, broken, row_rails, short_rows = [], [], [], []
+    for name, x0, y0, x1, y1 in rows:
+        rails = []
+        for edge, y in (("bottom", y0), ("top", y1)):
+            place = "%s %s (%s, %s)" % (name, edge, um(x0), um(y))
+            runs = [run for run in runs_at[y] if run["x0"] < x1 and x0 < run["x1"]]
+            if not runs:
+                bare.append(place)
+            elif len({run["net"] for run in runs}) > 1:
+                broken.append("%s on %s" % (place, "+".join(sorted({run["net"] for run in runs}))))
+            elif len(runs) > 1 or runs[0]["x0"] > x0 or runs[0]["x1"] < x1:
+                broken.append("%s %s covers %s" % (place, runs[0]["net"],
+                                                   " ".join("%s-%s" % (um(run["x0"]), um(run["x1"])) for run in runs)))
+            else:
+                rails.append(runs[0])
+        row_rails.append(rails)
+        low = [run for run in rails if len(run["stacks"]) < RAIL_STACKS]
+        if low:
+            short_rows.append((name, x0, x1, low))
+    report.check("grid", rows and not bare, "%d rows, rails without a Metal1 shape: %d %s"
+                 % (len(rows), len(bare), bare[:LISTED_MISSES]))
+    report.check("grid", not broken, "rails broken or shared within a row: %d %s"
+                 % (len(broken), broken[:LISTED_MISSES]))
+
+    # straps reach every rail of their own net that they cross
+    crossings, missed = set(), []
+    for box, net in straps:
+        for (name, x0, y0, x1, y1), rails in zip(rows, row_rails):
+            if not (box[0] < x1 and x0 < box[2]):
+                continue
+            for run in rails:
+                key = (box, id(run))
+                if run["net"] != net or not box[1] <= run["y"] <= box[3] or key in crossings:
+                    continue
+                crossings.add(key)
+                if not any(box[0] <= x <= box[2] for x, _ in run["stacks"]):
+                    missed.append("%s %s y %s strap x %s" % (name, net, um(run["y"]), um((box[0] + box[2]) / 2)))
+    report.check("grid", straps and not missed, "%d straps, %d crossings of a strap and a rail of its own net, "
+                 "%d without a stack %s" % (len(straps), len(crossings), len(missed), missed[:LISTED_MISSES]))
+
+    # two stacks or more on every rail
+    checked = {id(run): run for rails in row_rails for run in rails}
+    least = {}
+    for run in checked.values():
+        least[run["net"]] = min(least.get(run["net"], len(run["stacks"])), len(run["stacks"]))
+    listed = ["%s %s-%s %s y %s: %d" % (name, um(x0), um(x1), run["net"], um(run["y"]), len(run["stacks"]))
+              for name, x0, x1, low in short_rows for run in low]
+    report.check("grid", checked and not short_rows,
+                 "%d rows, %d rails, least stacks on a rail %s, %d rows with a rail on fewer than %d stacks %s"
+                 % (len(rows), len(checked), ", ".join("%s %d" % item for item in sorted(least.items())) or "none",
+                    len(short_rows), RAIL_STACKS, listed[:LISTED_MISSES]))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=["hist_part", "hist_top"])
@@ -310,15 +676,22 @@ def main():
     parser.add_argument("--part-def", help="placed DEF of the partition, for the top's chains")
     parser.add_argument("--before-stitch", action="store_true",
                         help="the chains are not stitched yet, so only the swap is checked")
+    parser.add_argument("--only", choices=["grid"],
+                        help="check this area alone, for example the supply grid of a small DEF without cells")
     args = parser.parse_args()
 
     level = args.level
     settings = read_settings(level)
-    lefs, layers, sites = read_lef(tcl_list(settings["lef_files"]))
-    design = read_def(args.def_file)
+    lef_paths = tcl_list(settings["lef_files"])
+    lefs, layers, row_sites = read_lef(lef_paths)
     report = Report(level, read_pending(args.pending))
+    if args.only:
+        check_grid(report, args.def_file, lef_paths, row_sites)
+        return report.finish([args.only])
+
+    design = read_def(args.def_file)
     die_x0, die_y0, die_x1, die_y1 = design["die"]
-    rows = [(x, y, x + width, y + count * sites[site][1]) for x, y, width, count, site in design["rows"]]
+    rows = [(x, y, x + width, y + count * row_sites[site][1]) for x, y, width, count, site in design["rows"]]
     row_area = sum((row[2] - row[0]) * (row[3] - row[1]) for row in rows)
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
     macros = {name: component for name, component in design["components"].items()
@@ -517,6 +890,9 @@ def main():
     report.check("layers", all(layers.index(name) <= signal_high for name in routed),
                  "signal wires on %s" % (sorted(routed) or "nothing yet"))
 
+    # power grid
+    check_grid(report, args.def_file, lef_paths, row_sites)
+
     # scan
     twins = tcl_dict(settings["scan_twins"])
     excluded = tcl_list(settings["scan_exclude"])
@@ -562,12 +938,7 @@ def main():
     else:
         check_chains(report, level, settings, design, scan_flops, args.part_def)
 
-    for key in report.stale():
-        print("FAIL pending     %s is listed but nothing under it fails" % key)
-        report.failed.append("pending")
-    print("%d checks failed" % len(report.failed) if report.failed else
-          "all checks pass" + (", %d open" % len(report.open) if report.open else ""))
-    return 1 if report.failed else 0
+    return report.finish()
 
 
 if __name__ == "__main__":
