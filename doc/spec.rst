@@ -743,8 +743,80 @@ side and two on the south side. Sign-off measured 0.69% on VDD and 0.88% on
 VSS at the top with the partitions' power included, and 0.09% and 0.14%
 inside the partition.
 
+Every strap of a level that crosses standard-cell rows reaches them through
+a via stack from Metal1 to TopMetal1 on each rail of its net, and in every
+row each rail drains through at least two stacks. Where a strap lies just
+past a row's end, in a macro's halo, the rail is carried on in Metal1 under
+it, at least 2 um from the macro, and joined by a stack (``rail_reach`` of
+8 um in the level's settings). In the top this takes in the spine's outer
+VSS straps in the partitions' halos and the VSS straps in the code tables'
+halos, so each row of the spine's side strips drains VSS through three
+stacks and VDD through two. The floorplan check holds both rules at both
+levels. The project's own goal for the top's drop is 0.75% on either rail.
+
 The partition routes on Metal1 to Metal5 and TopMetal1, and the top through
 TopMetal2.
+
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes. The partition's spares
+serve all four instances, so a change made there changes every partition.
+
+Each group holds cells for the changes this block is likely to need: an
+inverted or buffered signal, a two-input gate, an AND-OR or OR-AND term for
+an added enable or clear, a mux for a new select, an XOR for a parity or
+compare, and a flop with reset for a new state bit.
+
+===================  =====  ===========================================
+cell                 count  use
+===================  =====  ===========================================
+sg13g2_inv_1         2      inversion
+sg13g2_buf_2         1      buffer, or a repeater on a rerouted net
+sg13g2_nand2_1       2      two-input gates
+sg13g2_nor2_1        2
+sg13g2_and2_1        1
+sg13g2_or2_1         1      a reset or clear of two sources
+sg13g2_a21oi_1       1      AND-OR, inverted
+sg13g2_o21ai_1       1      OR-AND, inverted
+sg13g2_mux2_1        1      a new select
+sg13g2_xor2_1        1      parity, compare
+sg13g2_dfrbpq_1      1      a state bit with asynchronous reset
+sg13g2_tielo         4      ties, at most 8 inputs each
+===================  =====  ===========================================
+
+A group is 14 cells and 4 ties, 195.96 um2 with its ties. Every input is
+tied low through the group's own tie cells and every output is left open.
+The gates and ties are ``dont_touch``. The flop hangs on the core clock
+port's net, so that the clock tree reaches it and a change need not route a
+clock, and is left free, since the tree builder stops at a ``dont_touch``
+flop. Its data and reset are tied low, so it sits in reset, and it is on no
+scan chain.
+
+Groups stand on a lattice over each level's rows, placed after the first
+global placement. The lattice spans the rows' bounding box, with its pitch
+rounded so that a whole number of lattice cells fits across it, and a group
+stands at the middle of each cell. A point that falls off the rows moves to
+the nearest point on a row within half a lattice step, and is dropped
+otherwise, as over an SRAM.
+
+=========  ===============  =======================  ======  ==============
+level      pitch setting    lattice                  groups  spare area
+=========  ===============  =======================  ======  ==============
+partition  140 x 140 um     10 x 4, 138.3 x 130.4    40      7,838 um2
+top        160 x 160 um     3 x 13                   TBD     TBD
+=========  ===============  =======================  ======  ==============
+
+The spare area is held between 1% and 2% of the level's standard-cell area,
+and no logic cell may stand more than 150 um from the nearest group's
+centre. ``scripts/check_spares.py`` measures both, with the count by kind,
+on the final layout of each level. The starting utilization is still that of
+the synthesized netlist, before spares, and the check reports the placed
+utilization with and without them. The hand-off set carries a map of every
+spare (``hist_part_spares.tsv``, ``hist_top_spares.tsv``) with its cell,
+location and tie nets; the partition's map also gives each spare's place in
+each of the four instances.
 
 
 Timing budgets

@@ -123,7 +123,7 @@ set south_taps {0.25 0.75}
 set tap_width 10.0
 
 # scan
-# TAP flops are not scanned.
+# TAP flops and spare flops are not scanned.
 set scan_enable_port scan_en
 set scan_chains 24
 set lockup_latch sg13g2_dllrq_1
@@ -133,12 +133,41 @@ set scan_twins {
   sg13g2_dfrbp_1  sg13g2_sdfrbp_1
   sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
-set scan_exclude {u_tap*}
+set scan_exclude {u_tap* spare_*}
 set scan_strip 20.0
 set part_scan_chains [file dirname $::env(BUILD_DIR)]/hist_part/scan_chains.tsv
 # The first stage of a synchronizer must feed only its second stage, so none
 # of these may end a chain or stand before a lockup latch.
 set scan_sync_stages {*.meta* *release_chain?0?* *sync_chain?0?*}
+
+# spare cells
+# A group serves the changes this block is likely to need: an inverted or
+# buffered signal, a two-input gate, an AND-OR or OR-AND term such as an
+# added enable or clear, a mux for a new select, an XOR for a parity or a
+# compare, and a flop with reset for a new state bit. Its ties are counted
+# in the spare area.
+set spare_mix {
+  sg13g2_inv_1    2
+  sg13g2_buf_2    1
+  sg13g2_nand2_1  2
+  sg13g2_nor2_1   2
+  sg13g2_and2_1   1
+  sg13g2_or2_1    1
+  sg13g2_a21oi_1  1
+  sg13g2_o21ai_1  1
+  sg13g2_mux2_1   1
+  sg13g2_xor2_1   1
+  sg13g2_dfrbpq_1 1
+}
+set spare_flops sg13g2_df*
+set spare_clock core_clk
+set spare_clock_pin CLK
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_max_distance 150.0
+set spare_area_range {1.0 2.0}
+# About 30 groups on the spine and channel rows, 1.6% of the cell area.
+set spare_pitch {160.0 160.0}
 
 # placement
 set place_density 0.70

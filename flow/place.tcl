@@ -37,6 +37,9 @@ global_placement -timing_driven -density $place_density
 # their places, and the legalizer then makes room for the lockup latches.
 source flow/scan_stitch.tcl
 
+# spare cells
+source flow/spares.tcl
+
 # repair
 estimate_parasitics -placement
 repair_design

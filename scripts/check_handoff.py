@@ -6,6 +6,7 @@ import hashlib
 import os
 import re
 import sys
+from collections import Counter
 
 import klayout.db as kdb
 
@@ -26,11 +27,17 @@ MODES = {
 CLOCK_PORTS = {"core_clk": "core_clk", "pclk": "apb_pclk", "tck": "tap_tck"}
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+SPARE_NAME = re.compile(r"^(spare_r\d\dc\d\d)_(\w+?)_\d+$")
+SPARE_COLUMNS = ["instance", "cell", "x_um", "y_um", "orient", "tie_nets"]
+ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+CELL_PREFIX = "sg13g2_"
+LISTED = 5
 
 
 def expected_files():
     files = ["%s.gds" % TOP, "%s.gds" % PART, "%s.lef" % TOP, "%s.lef" % PART, "%s.v" % TOP, "%s.v" % PART,
-             "chain_map.rst", "%s_scan_order.tsv" % TOP]
+             "chain_map.rst", "%s_scan_order.tsv" % TOP, "%s_spares.tsv" % TOP, "%s_spares.tsv" % PART,
+             "spare_map.rst"]
     files += ["%s_%s.lib" % (TOP, corner) for corner in CORNERS]
     files += ["%s_%s.sdc" % (TOP, mode) for mode in MODES]
     files += ["%s_%s.spef" % (level, corner) for level in (TOP, PART) for corner in SPEF_CORNERS]
@@ -328,6 +335,111 @@ def check_chains(report, folder, netlists):
                                                      max(lengths.values(), default=0)))
 
 
+# Spare cells
+
+def netlist_spares(path):
+    """{instance: (cell, {pin: net})} of the spare cells of a netlist, open pins left out."""
+    spares = {}
+    pattern = r"^\s*([A-Za-z_]\w*)\s+(?:\\(spare_\S+)\s+|(spare_\w+)\s*)\((.*?)\);"
+    for instance in re.finditer(pattern, read(path), re.M | re.S):
+        pins = {pin: net.strip().lstrip("\\") for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", instance.group(4))
+                if net.strip()}
+        spares[instance.group(2) or instance.group(3)] = (instance.group(1), pins)
+    return spares
+
+
+def number(text):
+    try:
+        return float(text)
+    except ValueError:
+        return None
+
+
+def check_spare_table(report, folder, level, netlists, lefs):
+    """One level's spare map: its header, its columns and its rows against the netlists."""
+    name = "%s_spares.tsv" % level
+    lines = read(os.path.join(folder, name)).splitlines()
+    comments = [line for line in lines if line.startswith("#")]
+    rows = [line.split("\t") for line in lines if line and not line.startswith("#")]
+    if not comments or "spare_map.py" not in comments[0] or not lines[0].startswith("#"):
+        report.fault("%s: no header naming the script that wrote it" % name)
+    if not rows:
+        report.fault("%s: no columns" % name)
+        return None
+
+    # Partition cells are placed once more for each instance in the top.
+    instances = []
+    if level == PART and TOP in netlists[TOP]:
+        instances = sorted(instance[1] for instance in netlists[TOP][TOP][1] if instance[0] == PART)
+    columns = SPARE_COLUMNS + ["%s_%s" % (instance, field) for instance in instances
+                               for field in ("x_um", "y_um", "orient")]
+    if rows[0] != columns:
+        report.fault("%s: columns %s, want %s" % (name, " ".join(rows[0]), " ".join(columns)))
+        return None
+
+    netlist = netlist_spares(os.path.join(folder, level + ".v"))
+    frames = [(level, 2)] + [(TOP, len(SPARE_COLUMNS) + 3 * index) for index in range(len(instances))]
+    found = {}
+    faults = []
+    for row in rows[1:]:
+        entry = dict(zip(columns, row))
+        instance = entry["instance"]
+        match = SPARE_NAME.match(instance)
+        if len(row) != len(columns):
+            faults.append("%s has %d fields, want %d" % (instance, len(row), len(columns)))
+            continue
+        if not match or entry["cell"] != CELL_PREFIX + match.group(2):
+            faults.append("%s is not a spare name for a %s" % (instance, entry["cell"]))
+            continue
+        found[instance] = entry["cell"]
+        for frame, first in frames:
+            x, y, orient = number(row[first]), number(row[first + 1]), row[first + 2]
+            width, height = lefs[frame][0] if frame in lefs else (float("inf"), float("inf"))
+            if x is None or y is None or not (0 <= x <= width and 0 <= y <= height) or orient not in ORIENTS:
+                faults.append("%s at %s %s %s is no place in %s" % (instance, *row[first:first + 3], frame))
+        pairs = [pair.partition("=") for pair in entry["tie_nets"].split(",") if entry["tie_nets"] != "-"]
+        ties = {pin: net for pin, _, net in pairs}
+        strays = [net for net in ties.values() if not re.fullmatch(r"%s_tie_\d+" % match.group(1), net)]
+        if not ties:
+            faults.append("%s has no tie nets" % instance)
+        elif strays:
+            faults.append("%s is on %s, no tie net of %s" % (instance, strays[0], match.group(1)))
+        cell, pins = netlist.get(instance, (None, {}))
+        if cell is None:
+            faults.append("%s is not in %s.v" % (instance, level))
+        elif cell != entry["cell"]:
+            faults.append("%s is a %s in the netlist" % (instance, cell))
+        else:
+            for pin in sorted(set(pins) | set(ties)):
+                if pins.get(pin) != ties.get(pin):
+                    faults.append("%s %s is on %s in the netlist and on %s in the map"
+                                  % (instance, pin, pins.get(pin, "nothing"), ties.get(pin, "nothing")))
+    for instance in sorted(set(netlist) - set(found)):
+        faults.append("%s of %s.v is not in the map" % (instance, level))
+    if not found:
+        faults.append("no spare cells")
+    for fault in faults[:LISTED]:
+        report.fault("%s: %s" % (name, fault))
+    if len(faults) > LISTED:
+        report.fault("%s: %d more" % (name, len(faults) - LISTED))
+    print("%s: %d spare cells%s" % (name, len(found), ", each placed in %d instances" % len(instances)
+                                     if instances else ""))
+    return Counter(found.values())
+
+
+def check_spares(report, folder, netlists, lefs):
+    """The spare maps, and their summary's counts."""
+    counts = {level: check_spare_table(report, folder, level, netlists, lefs) for level in (PART, TOP)}
+    if None in counts.values():
+        return
+    listed = {row[0]: row[1:] for row in rst_rows(read(os.path.join(folder, "spare_map.rst")), "Spare cells")}
+    for kind in sorted(set(counts[PART]) | set(counts[TOP]) | set(listed) - {"total"}):
+        want = [str(counts[PART][kind]), str(counts[TOP][kind])]
+        if listed.get(kind) != want:
+            report.fault("spare_map.rst: %s %s, the maps have %s" % (kind, " and ".join(listed.get(kind, ["none"])),
+                                                                    " and ".join(want)))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="the hand-off set")
@@ -366,6 +478,7 @@ def main():
         check_modes(report, args.folder, netlists)
         check_parasitics(report, args.folder)
         check_chains(report, args.folder, netlists)
+        check_spares(report, args.folder, netlists, lefs)
     except (ValueError, StopIteration, IndexError, AttributeError, RuntimeError) as error:
         report.fault("unreadable: %s" % (error or type(error).__name__))
     if args.doc_chain_map and read(args.doc_chain_map) != read(os.path.join(args.folder, "chain_map.rst")):

@@ -22,6 +22,20 @@ TOP_PINS = [("core_clk", "input"), ("apb_pclk", "input"), ("tap_tck", "input"), 
             ("readout_valid", "output")]
 PART_SIZE = (20.0, 10.0)
 TOP_SIZE = (60.0, 30.0)
+PART_ORIGINS = [(5.0, 5.0), (30.0, 5.0)]
+
+# One spare group a level: instance, cell, lower-left (um), orientation, tied pins
+TIE = "spare_r00c00_tie_0"
+PART_SPARES = [
+    ("spare_r00c00_dfrbpq_1_0", "sg13g2_dfrbpq_1", 6.0, 5.78, "FS", {"CLK": TIE, "D": TIE, "RESET_B": TIE}),
+    ("spare_r00c00_inv_1_0", "sg13g2_inv_1", 8.0, 2.0, "N", {"A": TIE}),
+    ("spare_r00c00_tielo_0", "sg13g2_tielo", 9.44, 2.0, "N", {"L_LO": TIE}),
+]
+TOP_SPARES = [
+    ("spare_r00c00_inv_1_0", "sg13g2_inv_1", 40.0, 22.0, "N", {"A": TIE}),
+    ("spare_r00c00_tielo_0", "sg13g2_tielo", 41.44, 22.0, "N", {"L_LO": TIE}),
+]
+OPEN_OUTPUTS = {"sg13g2_dfrbpq_1": "Q", "sg13g2_inv_1": "Y"}
 
 
 def write(folder, name, text):
@@ -72,9 +86,19 @@ def ports(pins):
     return names, declarations
 
 
+def spare_instances(spares):
+    lines = [" wire %s;" % TIE]
+    for name, cell, _, _, _, pins in spares:
+        connections = [".%s(%s)" % item for item in sorted(pins.items())]
+        if cell in OPEN_OUTPUTS:
+            connections.append(".%s()" % OPEN_OUTPUTS[cell])
+        lines.append(" %s %s (%s);" % (cell, name, ", ".join(connections)))
+    return lines
+
+
 def part_netlist():
     names, declarations = ports(PART_PINS)
-    return "\n".join(["module hist_part (%s);" % ", ".join(names)] + declarations + [
+    return "\n".join(["module hist_part (%s);" % ", ".join(names)] + declarations + spare_instances(PART_SPARES) + [
         " wire link;",
         " %s \\chain_q[0]$_DFF_P_  (.CLK(core_clk), .D(hit), .SCD(scan_in[0]), .Q(link));" % FLOP,
         " %s \\chain_q[1]$_DFF_P_  (.CLK(core_clk), .D(link), .SCD(link), .Q(count));" % FLOP,
@@ -92,6 +116,7 @@ def top_netlist():
                   " .hit(tdc_valid), .count());" % (part, part, part),
                   " %s \\top_q[%d]$_DFF_P_  (.CLK(core_clk), .D(tdc_valid), .SCD(part_out_%d),"
                   " .Q(scan_out[%d]));" % (FLOP, part, part, part)]
+    lines += spare_instances(TOP_SPARES)
     lines += [" %s \\u_code_table.u_macro  (.A_CLK(core_clk));" % MACRO, "endmodule", ""]
     return "\n".join(lines)
 
@@ -135,6 +160,35 @@ def scan_order():
     return "\n".join(lines + [""])
 
 
+def spare_table(level, spares, untie):
+    columns = ["instance", "cell", "x_um", "y_um", "orient", "tie_nets"]
+    if level == "hist_part":
+        columns += ["u_part%d_%s" % (part, field) for part in range(len(PART_ORIGINS))
+                    for field in ("x_um", "y_um", "orient")]
+    lines = ["# Spare cells of %s, written by scripts/spare_map.py from build/%s/final.def" % (level, level),
+             "# Lower-left corners in um", "\t".join(columns)]
+    for name, cell, x, y, orient, pins in spares:
+        ties = ",".join("%s=%s" % item for item in sorted(pins.items()) if [name, item[0]] != untie)
+        fields = [name, cell, "%.3f" % x, "%.3f" % y, orient, ties or "-"]
+        if level == "hist_part":
+            for origin_x, origin_y in PART_ORIGINS:
+                fields += ["%.3f" % (origin_x + x), "%.3f" % (origin_y + y), orient]
+        lines.append("\t".join(fields))
+    return "\n".join(lines + [""])
+
+
+def spare_summary():
+    cells = sorted({cell for _, cell, *_ in PART_SPARES + TOP_SPARES})
+    rule = "===============  =========  ========"
+    lines = ["Spare cell map", "==============", "", "Spare cells", "-----------", "", rule,
+             "cell             hist_part  hist_top", rule]
+    for cell in cells:
+        counts = [sum(1 for spare in spares if spare[1] == cell) for spares in (PART_SPARES, TOP_SPARES)]
+        lines.append("%-15s  %-9d  %d" % (cell, *counts))
+    lines.append("%-15s  %-9d  %d" % ("total", len(PART_SPARES), len(TOP_SPARES)))
+    return "\n".join(lines + [rule, ""])
+
+
 def layouts(folder):
     """The partition alone, and the top with two partitions and a macro merged in."""
     for level in ("hist_part", "hist_top"):
@@ -151,8 +205,8 @@ def layouts(folder):
         if level == "hist_top":
             top = layout.create_cell("hist_top")
             top.shapes(boundary).insert(kdb.DBox(0, 0, *TOP_SIZE))
-            for number in range(2):
-                top.insert(kdb.DCellInstArray(part.cell_index(), kdb.DTrans(kdb.DVector(5 + 25 * number, 5))))
+            for origin in PART_ORIGINS:
+                top.insert(kdb.DCellInstArray(part.cell_index(), kdb.DTrans(kdb.DVector(*origin))))
             top.insert(kdb.DCellInstArray(macro.cell_index(), kdb.DTrans(kdb.DVector(5, 20))))
         layout.write(os.path.join(folder, level + ".gds"))
 
@@ -162,6 +216,8 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--drop", help="leave this file out of the set")
     parser.add_argument("--rename-pin", nargs=2, metavar=("OLD", "NEW"), help="rename a pin in the top's LEF")
+    parser.add_argument("--untie", nargs=2, metavar=("INSTANCE", "PIN"),
+                        help="leave this tie net out of the partition's spare map")
     args = parser.parse_args()
     os.makedirs(args.folder, exist_ok=True)
 
@@ -183,6 +239,9 @@ def main():
                   '*SPEF "IEEE 1481-1998"\n*DESIGN "%s"\n*T_UNIT 1 NS\n' % level)
     write(args.folder, "chain_map.rst", chain_map())
     write(args.folder, "hist_top_scan_order.tsv", scan_order())
+    write(args.folder, "hist_part_spares.tsv", spare_table("hist_part", PART_SPARES, args.untie or []))
+    write(args.folder, "hist_top_spares.tsv", spare_table("hist_top", TOP_SPARES, []))
+    write(args.folder, "spare_map.rst", spare_summary())
     layouts(args.folder)
 
     if args.drop:
