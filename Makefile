@@ -26,8 +26,9 @@ endef
 .SECONDARY:
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
-.PHONY: FORCE eco-sources eco-route eco eco-bench eco-bench-case eco-cones-case netlist-reset-case synth unit-area floorplan place cts route finish views handoff early bench model check-floorplan equivalence chain-map scan-shift \
-	scan-shift-case four-state four-state-case netlist-sim netlist-sim-case run-record-case flat-timing flat-timing-case global_route pins picture spine-crossings strict-antenna strict-antenna-case signoff ci ci-steps clean
+.PHONY: FORCE eco-sources eco-route eco eco-cones-case reset-bench reset-bench-case netlist-reset-case synth unit-area floorplan place cts route finish views handoff early bench model check-floorplan equivalence chain-map scan-shift \
+	scan-shift-case four-state four-state-case netlist-sim netlist-sim-case run-record-case flat-timing flat-timing-case global_route pins picture spine-crossings strict-antenna strict-antenna-case \
+	check-floorplan-case check-spares spares-case signoff ci ci-steps clean
 
 # Design files, from each level's design description
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$2))' $1)
@@ -77,16 +78,16 @@ BOXES_hist_top_eco := $(BOXES_hist_top)
 BOX_LIBS_hist_top_eco := $(BOX_LIBS_hist_top)
 BOX_LEFS_hist_top_eco := $(BOX_LEFS_hist_top)
 
-# ECO on the routed top
-# The frozen top's RTL and tests are patched in a copy, and hist_top_eco stands
-# for the top after the ECO. It has the top's settings and constraints, its own
-# synthesis of the patched RTL and its own build folder.
+# ECO flow on the routed top
+# The ECO steps change a routed top in place. CI runs them on a test patch
+# that changes one register's next state and is never released. The patched
+# RTL is built in a copy, and hist_top_eco stands for the top after the ECO,
+# with the top's settings and constraints, its own synthesis of the patched
+# RTL and its own build folder.
 ECO_DIR := build/eco
-ECO_PATCHES := $(wildcard eco/*.patch)
+ECO_PATCH ?= tests/cases/eco_flow/next_state.patch
 TOP_hist_top_eco := hist_top
-DESIGN_hist_top_eco := eco/design.json
-RTL_hist_top_eco := $(call design_list,$(DESIGN_hist_top_eco),["files"])
-CONFIG_hist_top_eco := signoff/hist_top_eco.toml
+RTL_hist_top_eco := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_hist_top))
 CLOCKS_hist_top_eco := $(CLOCKS_hist_top)
 RESETS_hist_top_eco := $(RESETS_hist_top)
 MODES_hist_top_eco := $(MODES_hist_top)
@@ -95,9 +96,20 @@ SDC_ALL_hist_top_eco := $(SDC_ALL_hist_top)
 SDC_ENV_hist_top_eco := $(SDC_ENV_hist_top)
 FLOW_LEVEL_hist_top_eco := hist_top
 
-# The top that the own checks and the hand-off take. CHECK_TOP=hist_top takes
-# the frozen one instead.
-CHECK_TOP ?= hist_top_eco
+# The top without the reset clear of release 1.2, synthesized only, for the
+# bad cases of the reset runs
+UNPATCHED_DIR := build/unpatched
+UNPATCHED_PATCH := tests/cases/reset_clear/unpatched_rtl.patch
+TOP_hist_top_unpatched := hist_top
+RTL_hist_top_unpatched := $(patsubst rtl/%,$(UNPATCHED_DIR)/rtl/%,$(RTL_hist_top))
+RESETS_hist_top_unpatched := $(RESETS_hist_top)
+SDC_SYNTH_hist_top_unpatched := $(SDC_SYNTH_hist_top)
+BOXES_hist_top_unpatched := $(BOXES_hist_top)
+BOX_LIBS_hist_top_unpatched := $(BOX_LIBS_hist_top)
+BOX_LEFS_hist_top_unpatched := $(BOX_LEFS_hist_top)
+
+# The top that the own checks and the hand-off take
+CHECK_TOP ?= hist_top
 TOP_DIR := build/$(CHECK_TOP)
 # level of the flow settings
 flow_level = $(or $(FLOW_LEVEL_$1),$1)
@@ -231,16 +243,16 @@ $(PART_LEF) $(PART_LIBS) &: build/hist_part/views.stamp
 views: $(PART_LEF) $(PART_LIBS)
 
 # Patched copies
-# The frozen RTL, testbench and whole-netlist bench are copied to build/eco
-# and every patch in eco/ is applied there.
+# The RTL is copied to build/eco, or build/unpatched, and the patch applied there.
 $(ECO_DIR)/sources.stamp: FORCE
-	$(call stamp,$(shell find rtl tb tests/netlist_sim -type f) $(ECO_PATCHES),)
+	$(call stamp,$(shell find rtl -type f) $(ECO_PATCH),)
 
-$(ECO_DIR)/sources: $(ECO_DIR)/sources.stamp
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/tests && mkdir -p $(ECO_DIR)/tests
-	cp -r rtl tb $(ECO_DIR)/ && cp -r tests/netlist_sim $(ECO_DIR)/tests/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR) < $$patch || exit 1; done
-	sed 's#^tests/netlist_sim/#$(ECO_DIR)/tests/netlist_sim/#' $(ECO_DIR)/tests/netlist_sim/files.f > $(ECO_DIR)/netlist_files.f
+$(UNPATCHED_DIR)/sources.stamp: FORCE
+	$(call stamp,$(shell find rtl -type f) $(UNPATCHED_PATCH),)
+
+%/sources: %/sources.stamp
+	rm -rf $*/rtl && cp -r rtl $*/
+	patch -s -p1 -d $* < $(if $(filter $(ECO_DIR),$*),$(ECO_PATCH),$(UNPATCHED_PATCH))
 	@touch $@
 
 eco-sources: $(ECO_DIR)/sources
@@ -249,9 +261,12 @@ eco-sources: $(ECO_DIR)/sources
 build/hist_top_eco/synth.stamp: FORCE $(ECO_DIR)/sources $(BOX_LIBS_hist_top) $(BOX_LEFS_hist_top)
 	$(call stamp,$(RTL_hist_top_eco) $(SDC_SYNTH_hist_top) constraints/hist_top.sdc tools/synth.tcl $(BOX_LIBS_hist_top) $(BOX_LEFS_hist_top),hist_top)
 
+build/hist_top_unpatched/synth.stamp: FORCE $(UNPATCHED_DIR)/sources $(BOX_LIBS_hist_top) $(BOX_LEFS_hist_top)
+	$(call stamp,$(RTL_hist_top_unpatched) $(SDC_SYNTH_hist_top) constraints/hist_top.sdc tools/synth.tcl $(BOX_LIBS_hist_top) $(BOX_LEFS_hist_top),hist_top)
+
 # ECO steps
 # The changed registers' input cones are taken from the patched synthesis and
-# built into the frozen top's routed database. Only the new cells are placed,
+# built into the top's routed database. Only the new cells are placed,
 # every other cell is held where it stands, and only the nets whose pins changed
 # lose their wires before the router runs again. The top's own finish step then
 # fills the rows and writes the layout, netlist and parasitics.
@@ -303,31 +318,32 @@ eco-cones-case: build/hist_top/synth.v build/hist_top_eco/synth.v scripts/eco_co
 eco-route: build/hist_top_eco/route.odb
 eco: build/hist_top_eco/final.odb
 
-# Reset-order runs of the patched testbench
-# They run on the patched RTL and must pass. The first of them must fail on the
-# frozen RTL, whose view handshake stays unknown after a reset of 4 core cycles.
-ECO_BENCH_RUNS := reset_orders reset_alone
-ECO_BENCH_CASE := tests/cases/eco_bench/frozen_rtl
+# Reset-order runs of the testbench
+# The sign-off bench list predates them, so they run here. The first of them
+# must fail on the RTL without release 1.2's reset clear, whose view handshake
+# stays unknown after a reset of 4 core cycles.
+RESET_RUNS := reset_orders reset_alone
+RESET_BENCH_CASE := tests/cases/reset_clear/reset_orders
 
 # $1 RTL folder, $2 run, $3 log
-eco_bench_run = sed -e 's\#^-y rtl$$\#-y $1\#' -e 's\#^rtl/\#$1/\#' -e 's\#^tb/\#$(ECO_DIR)/tb/\#' $(ECO_DIR)/tb/files.f > $3.f \
+reset_run = sed -e 's\#^-y rtl$$\#-y $1\#' -e 's\#^rtl/\#$1/\#' tb/files.f > $3.f \
 	&& $(SIMULATE_NETLIST) -f $3.f --top hist_tb +test=$2 > $3 2>&1
 
-build/eco_bench/%.pass: $(ECO_DIR)/sources
+build/reset_bench/%.pass: $(RTL_hist_top) $(wildcard tb/*.sv tb/models/*.sv) tb/files.f
 	@mkdir -p $(@D)
-	$(call eco_bench_run,$(ECO_DIR)/rtl,$*,build/eco_bench/$*.log) || { tail -20 build/eco_bench/$*.log; exit 1; }
-	@tail -1 build/eco_bench/$*.log | grep -q '^BENCH PASS' || { tail -20 build/eco_bench/$*.log; exit 1; }
+	$(call reset_run,rtl,$*,build/reset_bench/$*.log) || { tail -20 build/reset_bench/$*.log; exit 1; }
+	@tail -1 build/reset_bench/$*.log | grep -q '^BENCH PASS' || { tail -20 build/reset_bench/$*.log; exit 1; }
 	@echo "$*: BENCH PASS"
 	@touch $@
 
-eco-bench: $(foreach run,$(ECO_BENCH_RUNS),build/eco_bench/$(run).pass)
+reset-bench: $(foreach run,$(RESET_RUNS),build/reset_bench/$(run).pass)
 
-eco-bench-case: $(ECO_DIR)/sources
-	@mkdir -p build/eco_bench/case
-	! { $(call eco_bench_run,rtl,reset_orders,build/eco_bench/case/frozen_rtl.log); }
-	@while read -r line; do grep -qF "$$line" build/eco_bench/case/frozen_rtl.log \
-		|| { echo "frozen RTL: '$$line' not reported"; exit 1; }; done < $(ECO_BENCH_CASE).expected
-	@echo "frozen RTL under a reset of 4 core cycles: caught"
+reset-bench-case: $(UNPATCHED_DIR)/sources
+	@mkdir -p build/reset_bench/case
+	! { $(call reset_run,$(UNPATCHED_DIR)/rtl,reset_orders,build/reset_bench/case/unpatched_rtl.log); }
+	@while read -r line; do grep -qF "$$line" build/reset_bench/case/unpatched_rtl.log \
+		|| { echo "unpatched RTL: '$$line' not reported"; exit 1; }; done < $(RESET_BENCH_CASE).expected
+	@echo "RTL without the reset clear under a reset of 4 core cycles: caught"
 
 # Hand-off set of the top
 # The top's abstract, timing views and constraints are written like the
@@ -360,13 +376,14 @@ HANDOFF_BUILD_hist_part := build/hist_part
 HANDOFF_BUILD_hist_top := $(TOP_DIR)
 
 handoff: $(TOP_DIR)/final.odb build/hist_part/final.odb $(PART_LEF) $(TOP_VIEW_FILES) $(CHAIN_MAP_DIR)/chain_map.rst \
-		$(CHAIN_MAP_DIR)/$(HANDOFF_ORDER) scripts/check_handoff.py
+		$(CHAIN_MAP_DIR)/$(HANDOFF_ORDER) scripts/check_handoff.py scripts/spare_map.py
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	$(foreach level,$(LEVELS),cp $(HANDOFF_BUILD_$(level))/final.gds $(HANDOFF_DIR)/$(level).gds$(newline))
 	cp $(PART_LEF) $(TOP_VIEW_FILES) $(HANDOFF_DIR)/
 	$(foreach level,$(LEVELS),cp $(HANDOFF_BUILD_$(level))/final.v $(HANDOFF_DIR)/$(level).v$(newline))
 	$(foreach level,$(LEVELS),$(foreach corner,slow fast,cp $(HANDOFF_BUILD_$(level))/final_$(corner).spef $(HANDOFF_DIR)/$(level)_$(corner).spef$(newline)))
 	cp $(CHAIN_MAP_DIR)/chain_map.rst $(CHAIN_MAP_DIR)/$(HANDOFF_ORDER) $(HANDOFF_DIR)/
+	python3 scripts/spare_map.py --part-def build/hist_part/final.def --top-def $(TOP_DIR)/final.def --output-dir $(HANDOFF_DIR)
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
 	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_DIR) --doc-chain-map doc/chain_map.rst
 	@echo "hand-off set in $(HANDOFF_DIR)"
@@ -380,7 +397,7 @@ handoff-case: scripts/check_handoff.py $(HANDOFF_CASE)/make_set.py
 	$(PYTHON_EXE) $(HANDOFF_CASE)/make_set.py build/handoff_case/good
 	$(PYTHON_EXE) scripts/check_handoff.py build/handoff_case/good > build/handoff_case/good.log 2>&1 \
 		|| { cat build/handoff_case/good.log; exit 1; }
-	@for case in missing_file renamed_pin; do \
+	@for case in missing_file renamed_pin untied_spare; do \
 		$(PYTHON_EXE) $(HANDOFF_CASE)/make_set.py build/handoff_case/$$case $$(cat $(HANDOFF_CASE)/$$case.args) || exit 1; \
 		if $(PYTHON_EXE) scripts/check_handoff.py build/handoff_case/$$case > build/handoff_case/$$case.log 2>&1; then \
 			echo "$$case: passed"; exit 1; fi; \
@@ -416,12 +433,47 @@ spine-crossings: build/hist_top/$(CROSSINGS_STEP).odb scripts/spine_crossings.tc
 # Floorplan and scan targets
 # The top's chains are traced through the partition's layout.
 PART_DEF_hist_top := build/hist_part/$(LAST_STEP_hist_part).def
-PART_DEF_hist_top_eco := $(PART_DEF_hist_top)
 
-# An ECO'd level is held to its frozen level's targets and start.
 check-floorplan: build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).odb
-	python3 scripts/check_floorplan.py --level $(call flow_level,$(LEVEL)) --def build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).def \
-		--start build/$(call flow_level,$(LEVEL))/scan_swap.def $(if $(PART_DEF_$(LEVEL)),--part-def $(PART_DEF_$(LEVEL)))
+	python3 scripts/check_floorplan.py --level $(LEVEL) --def build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).def \
+		--start build/$(LEVEL)/scan_swap.def $(if $(PART_DEF_$(LEVEL)),--part-def $(PART_DEF_$(LEVEL)))
+
+# The grid rule must fail on the spine's west strip as release 1.2 built it,
+# and pass once its rails are carried to the outer straps.
+GRID_CASE := tests/cases/check_floorplan/spine_grid
+
+check-floorplan-case: $(PART_LEF)
+	@rm -rf build/spine_grid_case && mkdir -p build/spine_grid_case
+	python3 $(GRID_CASE)/make_case.py build/spine_grid_case
+	python3 scripts/check_floorplan.py --level hist_top --only grid --def build/spine_grid_case/mended.def
+	! python3 scripts/check_floorplan.py --level hist_top --only grid --def build/spine_grid_case/bad.def \
+		> build/spine_grid_case/bad.log 2>&1
+	@while read -r line; do grep -qF "$$line" build/spine_grid_case/bad.log \
+		|| { echo "1.2 spine grid: '$$line' not reported"; exit 1; }; done < $(GRID_CASE)/bad.expected
+	@echo "1.2 spine grid: caught"
+
+# Spare cells of a level: the count by kind, the area and the distance from
+# every logic cell to the nearest group
+check-spares: build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).odb scripts/check_spares.py
+	python3 scripts/check_spares.py --level $(LEVEL) --def build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).def
+
+# The check must fail where a group is missing and where a spare input is open.
+SPARES_CASE := tests/cases/spares
+
+SPARES_CASES := missing_group open_input crowded_tie scan_flop driven_output low_share unclocked_flop
+
+spares-case: scripts/check_spares.py $(SPARES_CASE)/make_cases.py $(SPARES_CASE)/settings.tcl
+	@rm -rf build/spares_case && mkdir -p build/spares_case
+	python3 $(SPARES_CASE)/make_cases.py build/spares_case
+	python3 scripts/check_spares.py --level hist_part --def build/spares_case/good.def --settings $(SPARES_CASE)/settings.tcl \
+		> build/spares_case/good.log 2>&1 || { cat build/spares_case/good.log; exit 1; }
+	@for case in $(SPARES_CASES); do \
+		if python3 scripts/check_spares.py --level hist_part --def build/spares_case/$$case.def \
+			--settings $(SPARES_CASE)/settings.tcl > build/spares_case/$$case.log 2>&1; then \
+			echo "$$case: passed"; exit 1; fi; \
+		while read -r line; do grep -qxF "$$line" build/spares_case/$$case.log \
+			|| { echo "$$case: '$$line' not reported"; exit 1; }; done < $(SPARES_CASE)/$$case.expected; \
+		echo "$$case: caught"; done
 
 # Scan chain map and shift simulation
 # The map is written from the placed layouts. The simulation flushes a pattern
@@ -429,13 +481,10 @@ check-floorplan: build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).odb
 # after the chain's length, which it takes from the map.
 SCAN_CHAINS_hist_part := 6
 SCAN_CHAINS_hist_top := 24
-SCAN_CHAINS_hist_top_eco := 24
 SCAN_LEVELS_hist_part := hist_part
 SCAN_LEVELS_hist_top := hist_part hist_top
-SCAN_LEVELS_hist_top_eco := hist_part hist_top_eco
 SCAN_DEFS_hist_part := --part-def build/hist_part/$(LAST_STEP_hist_part).def
 SCAN_DEFS_hist_top := $(SCAN_DEFS_hist_part) --top-def build/hist_top/$(LAST_STEP_hist_top).def
-SCAN_DEFS_hist_top_eco := $(SCAN_DEFS_hist_part) --top-def build/hist_top_eco/$(LAST_STEP_hist_top_eco).def
 SCAN_CASE := tests/cases/scan_shift/swapped_links
 
 $(CHAIN_MAP_DIR)/%.lengths $(CHAIN_MAP_DIR)/%.order: $$(foreach level,$$(SCAN_LEVELS_$$*),build/$$(level)/$$(LAST_STEP_$$(level)).odb) \
@@ -514,16 +563,15 @@ SIGNOFF_RELEASE ?=
 signoff:
 	$(MAKE) LEVEL=hist_part finish views
 	$(MAKE) LEVEL=hist_top finish
-	$(MAKE) eco
 	$(SIGNOFF) run $(CONFIG_hist_part) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff/hist_part
-	$(SIGNOFF) run $(CONFIG_hist_top_eco) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff/hist_top_eco
-	$(MAKE) LEVEL=hist_part check-floorplan scan-shift
-	$(MAKE) LEVEL=hist_top_eco check-floorplan scan-shift
+	$(SIGNOFF) run $(CONFIG_hist_top) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff/hist_top
+	$(MAKE) LEVEL=hist_part check-floorplan check-spares scan-shift
+	$(MAKE) LEVEL=hist_top check-floorplan check-spares scan-shift
 	$(MAKE) four-state four-state-case
 	$(MAKE) FOUR_STATE=netlist four-state
 	$(MAKE) netlist-sim netlist-sim-case netlist-reset-case
 	$(MAKE) NETLIST_START=random netlist-sim
-	$(MAKE) eco-bench eco-bench-case
+	$(MAKE) reset-bench reset-bench-case
 	$(MAKE) flat-timing
 	$(MAKE) strict-antenna
 	$(MAKE) handoff
@@ -562,9 +610,9 @@ build/model/%.pass: model/%.m
 # Four-state simulation through the resets
 # FOUR_STATE=netlist runs it on the last netlists of both levels instead of the RTL.
 FOUR_STATE ?= rtl
-FOUR_STATE_DESIGN_rtl := $(RTL_hist_top_eco)
+FOUR_STATE_DESIGN_rtl := $(RTL_hist_top)
 FOUR_STATE_DESIGN_netlist := build/hist_part/$(LAST_STEP_hist_part).v $(TOP_DIR)/final.v
-FOUR_STATE_DEPS_rtl := $(ECO_DIR)/sources
+FOUR_STATE_DEPS_rtl := $(RTL_hist_top)
 FOUR_STATE_DEPS_netlist := build/hist_part/$(LAST_STEP_hist_part).odb $(TOP_DIR)/final.odb
 FOUR_STATE_CASE := tests/cases/four_state/readout_valid_no_reset
 
@@ -620,10 +668,9 @@ NETLIST_RUNS ?= bist_tap bist_faults bist_apb tap
 NETLIST_SIM_TIMEOUT ?= 3600
 NETLIST_FILES := $(NETLIST_BUILD)/hist_part/$(LAST_STEP_hist_part).v $(NETLIST_BUILD)/$(CHECK_TOP)/final.v
 NETLIST_DEPS := $(NETLIST_BUILD)/hist_part/$(LAST_STEP_hist_part).odb $(NETLIST_BUILD)/$(CHECK_TOP)/final.odb
-# The bench is the patched copy, whose resets last the specification's 4 core
-# cycles.
-NETLIST_FILELIST := $(ECO_DIR)/netlist_files.f
-NETLIST_BENCH := $(NETLIST_FILELIST) $(ECO_DIR)/tests/netlist_sim/netlist_tb.sv tb/hist_ref_pkg.sv $(wildcard tb/models/*.sv)
+# The bench holds its resets for the specification's 4 core cycles.
+NETLIST_FILELIST := tests/netlist_sim/files.f
+NETLIST_BENCH := $(NETLIST_FILELIST) tests/netlist_sim/netlist_tb.sv tb/hist_ref_pkg.sv $(wildcard tb/models/*.sv)
 NETLIST_CASE := tests/cases/netlist_sim/planted_faults
 # The SRAM models plant their faults only in a run that names the bist_tap test.
 NETLIST_ARGS_bist_faults := +test=bist_tap
@@ -636,7 +683,7 @@ timeout $(NETLIST_SIM_TIMEOUT) $(SIMULATE_NETLIST) -f $(NETLIST_FILELIST) $(NETL
 	+run=$1 $(NETLIST_ARGS_$2) $4 > $3 2>&1
 endef
 
-build/netlist_sim/inputs.stamp: $(NETLIST_DEPS) $(ECO_DIR)/sources FORCE
+build/netlist_sim/inputs.stamp: $(NETLIST_DEPS) FORCE
 	@test "$$(sha256sum < $(NETLIST_BUILD)/hist_part/final.gds | cut -d' ' -f1)" \
 		= "$$(awk '$$2 == "build/hist_part/final.gds" {print $$1}' $(NETLIST_BUILD)/$(CHECK_TOP)/finish.stamp)" \
 		|| { echo "$(NETLIST_BUILD): the top was finished with another partition layout"; exit 1; }
@@ -661,17 +708,18 @@ netlist-sim-case: build/netlist_sim/inputs.stamp
 		|| { echo "planted faults: '$$line' not reported"; exit 1; }; done < $(NETLIST_CASE).expected
 	@echo "planted faults: caught"
 
-# The whole-netlist bench must fail on the frozen top, whose TAP view stays
-# unknown after a reset of 4 core cycles from X.
-NETLIST_RESET_CASE := tests/cases/netlist_sim/frozen_top_reset
+# The whole-netlist bench must fail on a top synthesized from the RTL without
+# release 1.2's reset clear, whose TAP view stays unknown after a reset of 4
+# core cycles from X. The partition's final netlist runs beside it.
+NETLIST_RESET_CASE := tests/cases/reset_clear/netlist_tap
 
-netlist-reset-case: build/hist_part/$(LAST_STEP_hist_part).odb build/hist_top/final.odb $(ECO_DIR)/sources
+netlist-reset-case: build/hist_part/$(LAST_STEP_hist_part).odb build/hist_top_unpatched/synth.v
 	@mkdir -p build/netlist_sim/case
 	! timeout $(NETLIST_SIM_TIMEOUT) $(SIMULATE_NETLIST) -f $(NETLIST_FILELIST) build/hist_part/$(LAST_STEP_hist_part).v \
-		build/hist_top/final.v --top netlist_tb $$(cat $(NETLIST_RESET_CASE).args) > build/netlist_sim/case/frozen_top_reset.log 2>&1
-	@while read -r line; do grep -qF "$$line" build/netlist_sim/case/frozen_top_reset.log \
-		|| { echo "frozen top: '$$line' not reported"; exit 1; }; done < $(NETLIST_RESET_CASE).expected
-	@echo "frozen top under a reset of 4 core cycles: caught"
+		build/hist_top_unpatched/synth.v --top netlist_tb $$(cat $(NETLIST_RESET_CASE).args) > build/netlist_sim/case/unpatched_top_reset.log 2>&1
+	@while read -r line; do grep -qF "$$line" build/netlist_sim/case/unpatched_top_reset.log \
+		|| { echo "unpatched top: '$$line' not reported"; exit 1; }; done < $(NETLIST_RESET_CASE).expected
+	@echo "top without the reset clear under a reset of 4 core cycles: caught"
 
 # Flat timing across the levels
 # Each corner is timed in a session of its own. Until a level has its SPEF,
@@ -730,9 +778,9 @@ flat-timing-case: build/flat_timing/hist_part_estimate.spef build/flat_timing/hi
 # Every step records its result in build/ci, and the script in .ci sums them up.
 # The two levels run side by side where they don't depend on each other.
 CI_STEPS := $(foreach level,$(LEVELS),bench-$(level) synth-$(level) floorplan-$(level) place-$(level) \
-	finish-$(level) early-$(level) check-floorplan-$(level) equivalence-$(level) scan-shift-$(level)) \
+	finish-$(level) early-$(level) check-floorplan-$(level) check-spares-$(level) equivalence-$(level) scan-shift-$(level)) \
 	views-hist_part scan-shift-case four-state four-state-case run-record-case strict-antenna-case handoff-case \
-	eco-sources bench-hist_top_eco eco equivalence-hist_top_eco eco-bench netlist-reset-case \
+	check-floorplan-case spares-case eco-sources eco equivalence-hist_top_eco reset-bench netlist-reset-case \
 	netlist-sim netlist-sim-random netlist-sim-case flat-timing-case
 
 define ci_step
@@ -777,13 +825,16 @@ ci-check-floorplan-%: ci-last-%
 ci-equivalence-%: ci-last-%
 	$(call ci_step,equivalence-$*,$(MAKE) --no-print-directory LEVEL=$* equivalence)
 
+ci-check-spares-%: ci-last-%
+	$(call ci_step,check-spares-$*,$(MAKE) --no-print-directory LEVEL=$* check-spares)
+
 ci-scan-shift-%: ci-last-%
 	$(call ci_step,scan-shift-$*,$(MAKE) --no-print-directory LEVEL=$* scan-shift)
 
 ci-scan-shift-case: ci-finish-hist_part
 	$(call ci_step,scan-shift-case,$(MAKE) --no-print-directory scan-shift-case)
 
-ci-four-state: ci-eco-sources
+ci-four-state:
 	$(call ci_step,four-state,$(MAKE) --no-print-directory four-state)
 
 ci-run-record-case:
@@ -795,14 +846,16 @@ ci-strict-antenna-case:
 ci-handoff-case:
 	$(call ci_step,handoff-case,$(MAKE) --no-print-directory handoff-case)
 
-# The ECO on the frozen top, through routing and the top's finish, and the
-# equivalence of its netlist with the patched RTL
-# The patched copies are made once, ahead of every step that reads them.
+ci-check-floorplan-case: ci-views-hist_part
+	$(call ci_step,check-floorplan-case,$(MAKE) --no-print-directory check-floorplan-case)
+
+ci-spares-case:
+	$(call ci_step,spares-case,$(MAKE) --no-print-directory spares-case)
+
+# The ECO flow on the routed top with the test patch, through routing and the
+# top's finish, and the equivalence of its netlist with the patched RTL
 ci-eco-sources:
 	$(call ci_step,eco-sources,$(MAKE) --no-print-directory eco-sources)
-
-ci-bench-hist_top_eco: ci-eco-sources
-	$(call ci_step,bench-hist_top_eco,$(SIGNOFF) run $(CONFIG_hist_top_eco) --only lock$(comma)design$(comma)bench -j $(THREADS) --out build/signoff_ci/hist_top_eco)
 
 ci-eco: ci-finish-hist_top ci-eco-sources
 	$(call ci_step,eco,$(MAKE) --no-print-directory eco eco-cones-case)
@@ -810,21 +863,21 @@ ci-eco: ci-finish-hist_top ci-eco-sources
 ci-equivalence-hist_top_eco: ci-eco
 	$(call ci_step,equivalence-hist_top_eco,$(MAKE) --no-print-directory LEVEL=hist_top_eco equivalence)
 
-ci-eco-bench: ci-eco-sources
-	$(call ci_step,eco-bench,$(MAKE) --no-print-directory eco-bench eco-bench-case)
+ci-reset-bench:
+	$(call ci_step,reset-bench,$(MAKE) --no-print-directory reset-bench reset-bench-case)
 
-ci-netlist-reset-case: ci-last-hist_part ci-last-hist_top ci-eco-sources
+ci-netlist-reset-case: ci-last-hist_part ci-views-hist_part
 	$(call ci_step,netlist-reset-case,$(MAKE) --no-print-directory netlist-reset-case)
 
 # Every run from X, and BIST from the TAP alone from a random state, which
-# takes about three minutes, on the ECO'd top
-ci-netlist-sim: ci-last-hist_part ci-eco
+# takes about three minutes
+ci-netlist-sim: ci-last-hist_part ci-last-hist_top
 	$(call ci_step,netlist-sim,$(MAKE) --no-print-directory netlist-sim)
 
-ci-netlist-sim-random: ci-last-hist_part ci-eco
+ci-netlist-sim-random: ci-last-hist_part ci-last-hist_top
 	$(call ci_step,netlist-sim-random,$(MAKE) --no-print-directory NETLIST_START=random NETLIST_RUNS=bist_tap netlist-sim)
 
-ci-netlist-sim-case: ci-last-hist_part ci-eco
+ci-netlist-sim-case: ci-last-hist_part ci-last-hist_top
 	$(call ci_step,netlist-sim-case,$(MAKE) --no-print-directory netlist-sim-case)
 
 ci-four-state-case:

@@ -13,10 +13,11 @@ set block [ord::get_db_block]
 
 # registers by their RTL name
 # A register's instance name ends with the kind of flop that synthesis chose
-# after a '$', which the patched synthesis may name differently.
+# after a '$', which the patched synthesis may name differently. The database
+# escapes the brackets of a bit index, which the netlist does not.
 set registers [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
+  set name [string map {\\ {}} [$inst getName]]
   set cut [string first {$} $name]
   if {$cut > 0 && [[$inst getMaster] getType] eq "CORE"} {
     dict set registers [string range $name 0 [expr {$cut - 1}]] $inst
@@ -26,6 +27,9 @@ foreach inst [$block getInsts] {
 proc instance_pin {inst_name pin} {
   global block
   set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
   if {$inst eq "NULL"} {
     error "ECO: no instance $inst_name in the routed database"
   }

@@ -64,6 +64,17 @@ from = ["core_rst_n", "apb_presetn", "tap_trst_n"]
 modes = ["shift", "capture"]
 reason = "in test mode the tester holds the resets static through shift and capture, and the core reset bypasses its synchronizer"
 
+# The TAP's copy of the view valid is cleared while the core reset and the TAP
+# reset are both asserted. The core's side of that clear comes from its reset
+# synchronizer and may end on core_clk, with the synchronizer's first stage
+# taking a valid that is still on its way, as a synchronizer does.
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.release_chain[1]"]
+to = ["u_tap.u_valid_sync.meta", "u_tap.u_valid_sync.q"]
+modes = ["func", "mbist", "tap"]
+reason = "the core's asynchronous reset clears the TAP's valid synchronizer only together with the TAP reset, through the kit OR gate u_tap.u_valid_reset"
+
 # APB and TAP handshakes
 # Each side raises a level in its own flop, and the far side reads it through
 # a two-flop synchronizer: APB request and acknowledge, the core's up status,
@@ -105,3 +116,10 @@ reason = "every register is a 32-bit word, so the two low bits of the byte addre
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a top scan segment passes from pclk flops to core_clk flops, transparent while pclk is low, with RESET_B tied high"
+
+# Supply drop, a goal of the project's own below the specification's 1.0%
+# The figure is the worse of the two rails. Release 1.2 read 0.879% on VSS,
+# where the spine's outer VSS straps reached no row, and 0.686% on VDD.
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.75

@@ -1,1 +1,1 @@
-s/\\u_tap\.u_valid_sync\.q\$_DFF_PN0_ /\\u_tap.u_valid_sync.q_renamed$_DFF_PN0_ /
+s/\\u_tap\.ir_shift_q\[3\]\$_DFFE_PN0P_ /\\u_tap.ir_shift_q_renamed[3]$_DFFE_PN0P_ /
