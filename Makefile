@@ -397,7 +397,7 @@ handoff-case: scripts/check_handoff.py $(HANDOFF_CASE)/make_set.py
 	$(PYTHON_EXE) $(HANDOFF_CASE)/make_set.py build/handoff_case/good
 	$(PYTHON_EXE) scripts/check_handoff.py build/handoff_case/good > build/handoff_case/good.log 2>&1 \
 		|| { cat build/handoff_case/good.log; exit 1; }
-	@for case in missing_file renamed_pin untied_spare; do \
+	@for case in missing_file renamed_pin untied_spare tied_clock open_input; do \
 		$(PYTHON_EXE) $(HANDOFF_CASE)/make_set.py build/handoff_case/$$case $$(cat $(HANDOFF_CASE)/$$case.args) || exit 1; \
 		if $(PYTHON_EXE) scripts/check_handoff.py build/handoff_case/$$case > build/handoff_case/$$case.log 2>&1; then \
 			echo "$$case: passed"; exit 1; fi; \

@@ -2,13 +2,19 @@
 """Checks that the hand-off set is complete and that its files agree."""
 
 import argparse
+import fnmatch
 import hashlib
 import os
 import re
+import subprocess
 import sys
 from collections import Counter
 
 import klayout.db as kdb
+
+from check_floorplan import tcl_list
+from check_spares import read_lef as read_cell_lefs
+from check_spares import read_settings
 
 TOP = "hist_top"
 PART = "hist_part"
@@ -28,7 +34,9 @@ CLOCK_PORTS = {"core_clk": "core_clk", "pclk": "apb_pclk", "tck": "tap_tck"}
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 SPARE_NAME = re.compile(r"^(spare_r\d\dc\d\d)_(\w+?)_\d+$")
-SPARE_COLUMNS = ["instance", "cell", "x_um", "y_um", "orient", "tie_nets"]
+SPARE_COLUMNS = ["instance", "cell", "x_um", "y_um", "orient", "tie_nets", "clock"]
+SPARE_SETTINGS = ("lef_files", "spare_flops", "spare_clock", "spare_clock_pin")
+NOT_CELLS = {"module", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 CELL_PREFIX = "sg13g2_"
 LISTED = 5
@@ -337,15 +345,17 @@ def check_chains(report, folder, netlists):
 
 # Spare cells
 
-def netlist_spares(path):
-    """{instance: (cell, {pin: net})} of the spare cells of a netlist, open pins left out."""
-    spares = {}
-    pattern = r"^\s*([A-Za-z_]\w*)\s+(?:\\(spare_\S+)\s+|(spare_\w+)\s*)\((.*?)\);"
+def netlist_cells(path):
+    """{instance: (cell, {pin: net})} of every cell of a netlist, open pins left out."""
+    cells = {}
+    pattern = r"^\s*([A-Za-z_]\w*)\s+(\\\S+\s+|[A-Za-z_]\w*\s*)\((.*?)\);"
     for instance in re.finditer(pattern, read(path), re.M | re.S):
-        pins = {pin: net.strip().lstrip("\\") for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", instance.group(4))
+        if instance.group(1) in NOT_CELLS:
+            continue
+        pins = {pin: net.strip().lstrip("\\") for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", instance.group(3))
                 if net.strip()}
-        spares[instance.group(2) or instance.group(3)] = (instance.group(1), pins)
-    return spares
+        cells[instance.group(2).strip().lstrip("\\")] = (instance.group(1), pins)
+    return cells
 
 
 def number(text):
@@ -355,7 +365,62 @@ def number(text):
         return None
 
 
-def check_spare_table(report, folder, level, netlists, lefs):
+def pin_pairs(field):
+    """{pin: net} of a PIN=NET,... field, "-" for none; None where a pair is malformed."""
+    if field == "-":
+        return {}
+    pairs = [pair.partition("=") for pair in field.split(",")]
+    if any(not pin or not sign or not net for pin, sign, net in pairs) or len({pin for pin, _, _ in pairs}) < len(pairs):
+        return None
+    return {pin: net for pin, _, net in pairs}
+
+
+def clock_tracer(cells, library, clock, ports):
+    """A test of whether a net leads back to the clock port through single-input cells of the netlist."""
+    drivers = {}
+    for instance, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            if master in library and library[master]["pins"].get(pin) == "OUTPUT":
+                drivers[net] = instance
+
+    def leads_back(net):
+        seen = set()
+        while net not in seen:
+            if net == clock:
+                return ports.get(clock) == "input"
+            seen.add(net)
+            instance = drivers.get(net)
+            if instance is None:
+                return False
+            master, pins = cells[instance]
+            inputs = [pin for pin, direction in library[master]["pins"].items() if direction == "INPUT"]
+            if len(inputs) != 1 or inputs[0] not in pins:
+                return False
+            net = pins[inputs[0]]
+        return False
+
+    return leads_back
+
+
+def level_library(report, path, level):
+    """The level's flow settings and the cells of its LEFs, or None where they can't be read."""
+    try:
+        settings = read_settings(path, level)
+        missing = [name for name in SPARE_SETTINGS if name not in settings]
+        if missing:
+            report.fault("%s: settings %s lack %s" % (level, path, ", ".join(missing)))
+            return None
+        cells, _ = read_cell_lefs(tcl_list(settings["lef_files"]))
+    except subprocess.CalledProcessError as error:
+        report.fault("%s: settings %s unreadable: %s" % (level, path, " ".join(error.stderr.split()[:20])))
+        return None
+    except OSError as error:
+        report.fault("%s: cell LEFs of %s unreadable: %s" % (level, path, error))
+        return None
+    return settings, cells
+
+
+def check_spare_table(report, folder, level, netlists, lefs, library):
     """One level's spare map: its header, its columns and its rows against the netlists."""
     name = "%s_spares.tsv" % level
     lines = read(os.path.join(folder, name)).splitlines()
@@ -377,7 +442,14 @@ def check_spare_table(report, folder, level, netlists, lefs):
         report.fault("%s: columns %s, want %s" % (name, " ".join(rows[0]), " ".join(columns)))
         return None
 
-    netlist = netlist_spares(os.path.join(folder, level + ".v"))
+    settings, cells = library
+    flops, clock, clock_pin = settings["spare_flops"], settings["spare_clock"], settings["spare_clock_pin"]
+    netlist = netlist_cells(os.path.join(folder, level + ".v"))
+    ports = netlists[level][level][0] if level in netlists[level] else {}
+    if ports.get(clock) != "input":
+        report.fault("%s.v: no input port %s for the spare flops' clock" % (level, clock))
+    leads_back = clock_tracer(netlist, cells, clock, ports)
+
     frames = [(level, 2)] + [(TOP, len(SPARE_COLUMNS) + 3 * index) for index in range(len(instances))]
     found = {}
     faults = []
@@ -397,24 +469,50 @@ def check_spare_table(report, folder, level, netlists, lefs):
             width, height = lefs[frame][0] if frame in lefs else (float("inf"), float("inf"))
             if x is None or y is None or not (0 <= x <= width and 0 <= y <= height) or orient not in ORIENTS:
                 faults.append("%s at %s %s %s is no place in %s" % (instance, *row[first:first + 3], frame))
-        pairs = [pair.partition("=") for pair in entry["tie_nets"].split(",") if entry["tie_nets"] != "-"]
-        ties = {pin: net for pin, _, net in pairs}
+
+        # Tie and clock columns
+        ties, clocked = pin_pairs(entry["tie_nets"]), pin_pairs(entry["clock"])
+        flop = fnmatch.fnmatchcase(entry["cell"], flops)
+        if ties is None or clocked is None:
+            faults.append("%s has tie nets %s and clock %s, not PIN=NET pairs" % (instance, entry["tie_nets"],
+                                                                                  entry["clock"]))
+            continue
+        if flop and set(clocked) != {clock_pin}:
+            faults.append("%s has clock %s, want %s=<net>" % (instance, entry["clock"], clock_pin))
+        elif not flop and clocked:
+            faults.append("%s is no spare flop but has clock %s" % (instance, entry["clock"]))
         strays = [net for net in ties.values() if not re.fullmatch(r"%s_tie_\d+" % match.group(1), net)]
         if not ties:
             faults.append("%s has no tie nets" % instance)
+        elif set(ties) & set(clocked):
+            faults.append("%s lists %s under both tie_nets and clock" % (instance, sorted(set(ties) & set(clocked))[0]))
         elif strays:
             faults.append("%s is on %s, no tie net of %s" % (instance, strays[0], match.group(1)))
+
+        # Against the netlist
         cell, pins = netlist.get(instance, (None, {}))
         if cell is None:
             faults.append("%s is not in %s.v" % (instance, level))
-        elif cell != entry["cell"]:
+            continue
+        if cell != entry["cell"]:
             faults.append("%s is a %s in the netlist" % (instance, cell))
-        else:
-            for pin in sorted(set(pins) | set(ties)):
-                if pins.get(pin) != ties.get(pin):
-                    faults.append("%s %s is on %s in the netlist and on %s in the map"
-                                  % (instance, pin, pins.get(pin, "nothing"), ties.get(pin, "nothing")))
-    for instance in sorted(set(netlist) - set(found)):
+            continue
+        if cell not in cells:
+            faults.append("%s is not in the cell LEFs" % cell)
+            continue
+        mapped = {**ties, **clocked}
+        for pin in sorted(set(pins) | set(mapped)):
+            if pins.get(pin) != mapped.get(pin):
+                faults.append("%s %s is on %s in the netlist and on %s in the map"
+                              % (instance, pin, pins.get(pin, "nothing"), mapped.get(pin, "nothing")))
+        for pin, direction in sorted(cells[cell]["pins"].items()):
+            if direction == "INPUT" and pin not in pins:
+                faults.append("%s %s is open in the netlist" % (instance, pin))
+        if flop and pins.get(clock_pin) and not leads_back(pins[clock_pin]):
+            faults.append("%s %s is on %s, which does not lead back to %s through single-input cells"
+                          % (instance, clock_pin, pins[clock_pin], clock))
+    spares = {instance for instance in netlist if instance.startswith("spare_")}
+    for instance in sorted(spares - set(found)):
         faults.append("%s of %s.v is not in the map" % (instance, level))
     if not found:
         faults.append("no spare cells")
@@ -422,14 +520,18 @@ def check_spare_table(report, folder, level, netlists, lefs):
         report.fault("%s: %s" % (name, fault))
     if len(faults) > LISTED:
         report.fault("%s: %d more" % (name, len(faults) - LISTED))
-    print("%s: %d spare cells%s" % (name, len(found), ", each placed in %d instances" % len(instances)
-                                     if instances else ""))
+    clocked_count = sum(1 for cell in found.values() if fnmatch.fnmatchcase(cell, flops))
+    print("%s: %d spare cells%s, %d clocked from %s" % (
+        name, len(found), ", each placed in %d instances" % len(instances) if instances else "", clocked_count, clock))
     return Counter(found.values())
 
 
-def check_spares(report, folder, netlists, lefs):
+def check_spares(report, folder, netlists, lefs, settings_files):
     """The spare maps, and their summary's counts."""
-    counts = {level: check_spare_table(report, folder, level, netlists, lefs) for level in (PART, TOP)}
+    counts = {}
+    for level in (PART, TOP):
+        library = level_library(report, settings_files[level], level)
+        counts[level] = check_spare_table(report, folder, level, netlists, lefs, library) if library else None
     if None in counts.values():
         return
     listed = {row[0]: row[1:] for row in rst_rows(read(os.path.join(folder, "spare_map.rst")), "Spare cells")}
@@ -444,6 +546,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="the hand-off set")
     parser.add_argument("--doc-chain-map", help="the map in the documents, which must equal the set's")
+    parser.add_argument("--part-settings", default="flow/%s.tcl" % PART)
+    parser.add_argument("--top-settings", default="flow/%s.tcl" % TOP)
     args = parser.parse_args()
     report = Report()
 
@@ -478,7 +582,7 @@ def main():
         check_modes(report, args.folder, netlists)
         check_parasitics(report, args.folder)
         check_chains(report, args.folder, netlists)
-        check_spares(report, args.folder, netlists, lefs)
+        check_spares(report, args.folder, netlists, lefs, {PART: args.part_settings, TOP: args.top_settings})
     except (ValueError, StopIteration, IndexError, AttributeError, RuntimeError) as error:
         report.fault("unreadable: %s" % (error or type(error).__name__))
     if args.doc_chain_map and read(args.doc_chain_map) != read(os.path.join(args.folder, "chain_map.rst")):

@@ -2,6 +2,7 @@
 """Writes the hand-off's spare cell map from the final DEFs of both levels."""
 
 import argparse
+import fnmatch
 import os
 import sys
 from collections import Counter, defaultdict
@@ -11,6 +12,7 @@ from check_spares import read_lef, read_settings, spare_name
 
 PART = "hist_part"
 TOP = "hist_top"
+SETTINGS = ("lef_files", "spare_tie", "spare_pitch", "spare_flops", "spare_clock", "spare_clock_pin")
 
 # DEF orientation as the matrix (a, b, c, d) taking (x, y) to (ax + by, cx + dy)
 ORIENT = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
@@ -52,8 +54,18 @@ def spare_rows(design, cells):
     return rows
 
 
-def tie_field(pins):
+def pin_field(pins):
     return ",".join("%s=%s" % item for item in sorted(pins.items())) or "-"
+
+
+def net_fields(spare, settings):
+    """The tie and clock columns of a spare. Only a spare flop's clock pin goes under clock."""
+    ties, clock = dict(spare["pins"]), {}
+    if fnmatch.fnmatchcase(spare["master"], settings["spare_flops"]):
+        pin = settings["spare_clock_pin"]
+        if pin in ties:
+            clock[pin] = ties.pop(pin)
+    return [pin_field(ties), pin_field(clock)]
 
 
 def write_table(path, level, source, columns, lines, frame):
@@ -86,6 +98,10 @@ def main():
     for level, def_file, settings_file in ((PART, args.part_def, args.part_settings),
                                            (TOP, args.top_def, args.top_settings)):
         settings = read_settings(settings_file, level)
+        missing = [name for name in SETTINGS if name not in settings]
+        if missing:
+            print("%s: %s lacks %s" % (level, settings_file, ", ".join(missing)))
+            return 1
         cells, _ = read_lef(tcl_list(settings["lef_files"]))
         design = read_def(def_file)
         rows = spare_rows(design, cells)
@@ -95,7 +111,7 @@ def main():
         levels[level] = (design, rows, settings, def_file)
 
     # The partition's own frame starts at its die's lower-left corner.
-    part_design, part_spares = levels[PART][:2]
+    part_design, part_spares, part_settings = levels[PART][:3]
     die_x0, die_y0, die_x1, die_y1 = part_design["die"]
     outline = (0.0, 0.0, die_x1 - die_x0, die_y1 - die_y0)
     instances = sorted((name.replace("\\", ""), component) for name, component
@@ -105,11 +121,12 @@ def main():
         return 1
 
     os.makedirs(args.output_dir, exist_ok=True)
-    columns = ["instance", "cell", "x_um", "y_um", "orient", "tie_nets"]
+    columns = ["instance", "cell", "x_um", "y_um", "orient", "tie_nets", "clock"]
     lines = []
     for spare in part_spares:
         x, y = spare["x"] - die_x0, spare["y"] - die_y0
-        line = [spare["name"], spare["master"], "%.3f" % x, "%.3f" % y, spare["orient"], tie_field(spare["pins"])]
+        line = [spare["name"], spare["master"], "%.3f" % x, "%.3f" % y, spare["orient"]]
+        line += net_fields(spare, part_settings)
         for _, component in instances:
             # Where the instance's outline lands, and where the cell lands within it
             origin = place_box(outline, component["orient"], 0.0, 0.0)
@@ -122,10 +139,10 @@ def main():
                 lines, "in the partition's own frame and then in the top's for each of %s in %s"
                 % (", ".join(name for name, _ in instances), args.top_def))
 
-    top_spares = levels[TOP][1]
+    top_spares, top_settings = levels[TOP][1:3]
     write_table(os.path.join(args.output_dir, "%s_spares.tsv" % TOP), TOP, args.top_def, columns,
-                [[spare["name"], spare["master"], "%.3f" % spare["x"], "%.3f" % spare["y"], spare["orient"],
-                  tie_field(spare["pins"])] for spare in top_spares], "in the top's frame")
+                [[spare["name"], spare["master"], "%.3f" % spare["x"], "%.3f" % spare["y"], spare["orient"]]
+                 + net_fields(spare, top_settings) for spare in top_spares], "in the top's frame")
 
     # summary
     counts = {level: Counter(spare["master"] for spare in rows) for level, (_, rows, _, _) in levels.items()}
@@ -133,10 +150,13 @@ def main():
     groups = {level: len({spare_name(spare["name"])[0] for spare in rows}) for level, (_, rows, _, _) in levels.items()}
     text = ["Spare cell map", "==============", "",
             "Spare cells stand in groups on a regular lattice over each level's rows, for changes made in the "
-            "metal layers alone. Every input of a group is held by the group's own tie cells (%s), and every "
-            "output is left open. The cells are listed one per line in %s_spares.tsv and %s_spares.tsv, and the "
-            "partition's table also places each cell in the top's frame for each of the %d instances." % (
-                levels[PART][2]["spare_tie"], PART, TOP, len(instances)), "",
+            "metal layers alone. The inputs of a group are held by the group's own tie cells (%s), except the "
+            "clock pin (%s) of each spare flop, which hangs on the %s clock tree. Every output is left open. "
+            "The cells are listed one per line in %s_spares.tsv and %s_spares.tsv, with the tied pins under "
+            "tie_nets and a flop's clock net under clock, and the partition's table also places each cell in "
+            "the top's frame for each of the %d instances." % (
+                part_settings["spare_tie"], part_settings["spare_clock_pin"], part_settings["spare_clock"],
+                PART, TOP, len(instances)), "",
             "Spare cells", "-----------", ""]
     text += table(["cell", PART, TOP], [[kind, counts[PART][kind], counts[TOP][kind]] for kind in kinds] +
                   [["total", sum(counts[PART].values()), sum(counts[TOP].values())]])

@@ -24,16 +24,18 @@ PART_SIZE = (20.0, 10.0)
 TOP_SIZE = (60.0, 30.0)
 PART_ORIGINS = [(5.0, 5.0), (30.0, 5.0)]
 
-# One spare group a level: instance, cell, lower-left (um), orientation, tied pins
+# One spare group a level: instance, cell, lower-left (um), orientation, tied pins, clock pin
+# The partition's spare flop hangs on a leaf of the core clock tree.
 TIE = "spare_r00c00_tie_0"
+CLOCK_LEAF = "clknet_leaf_0_core_clk"
 PART_SPARES = [
-    ("spare_r00c00_dfrbpq_1_0", "sg13g2_dfrbpq_1", 6.0, 5.78, "FS", {"CLK": TIE, "D": TIE, "RESET_B": TIE}),
-    ("spare_r00c00_inv_1_0", "sg13g2_inv_1", 8.0, 2.0, "N", {"A": TIE}),
-    ("spare_r00c00_tielo_0", "sg13g2_tielo", 9.44, 2.0, "N", {"L_LO": TIE}),
+    ("spare_r00c00_dfrbpq_1_0", "sg13g2_dfrbpq_1", 6.0, 5.78, "FS", {"D": TIE, "RESET_B": TIE}, {"CLK": CLOCK_LEAF}),
+    ("spare_r00c00_inv_1_0", "sg13g2_inv_1", 8.0, 2.0, "N", {"A": TIE}, {}),
+    ("spare_r00c00_tielo_0", "sg13g2_tielo", 9.44, 2.0, "N", {"L_LO": TIE}, {}),
 ]
 TOP_SPARES = [
-    ("spare_r00c00_inv_1_0", "sg13g2_inv_1", 40.0, 22.0, "N", {"A": TIE}),
-    ("spare_r00c00_tielo_0", "sg13g2_tielo", 41.44, 22.0, "N", {"L_LO": TIE}),
+    ("spare_r00c00_inv_1_0", "sg13g2_inv_1", 40.0, 22.0, "N", {"A": TIE}, {}),
+    ("spare_r00c00_tielo_0", "sg13g2_tielo", 41.44, 22.0, "N", {"L_LO": TIE}, {}),
 ]
 OPEN_OUTPUTS = {"sg13g2_dfrbpq_1": "Q", "sg13g2_inv_1": "Y"}
 
@@ -88,17 +90,19 @@ def ports(pins):
 
 def spare_instances(spares):
     lines = [" wire %s;" % TIE]
-    for name, cell, _, _, _, pins in spares:
-        connections = [".%s(%s)" % item for item in sorted(pins.items())]
+    for name, cell, _, _, _, ties, clock in spares:
+        connections = [".%s(%s)" % item for item in sorted({**ties, **clock}.items())]
         if cell in OPEN_OUTPUTS:
             connections.append(".%s()" % OPEN_OUTPUTS[cell])
         lines.append(" %s %s (%s);" % (cell, name, ", ".join(connections)))
     return lines
 
 
-def part_netlist():
+def part_netlist(spares):
     names, declarations = ports(PART_PINS)
-    return "\n".join(["module hist_part (%s);" % ", ".join(names)] + declarations + spare_instances(PART_SPARES) + [
+    return "\n".join(["module hist_part (%s);" % ", ".join(names)] + declarations + [
+        " wire %s;" % CLOCK_LEAF,
+        " sg13g2_buf_2 clkbuf_leaf_0_core_clk (.A(core_clk), .X(%s));" % CLOCK_LEAF] + spare_instances(spares) + [
         " wire link;",
         " %s \\chain_q[0]$_DFF_P_  (.CLK(core_clk), .D(hit), .SCD(scan_in[0]), .Q(link));" % FLOP,
         " %s \\chain_q[1]$_DFF_P_  (.CLK(core_clk), .D(link), .SCD(link), .Q(count));" % FLOP,
@@ -161,15 +165,16 @@ def scan_order():
 
 
 def spare_table(level, spares, untie):
-    columns = ["instance", "cell", "x_um", "y_um", "orient", "tie_nets"]
+    columns = ["instance", "cell", "x_um", "y_um", "orient", "tie_nets", "clock"]
     if level == "hist_part":
         columns += ["u_part%d_%s" % (part, field) for part in range(len(PART_ORIGINS))
                     for field in ("x_um", "y_um", "orient")]
     lines = ["# Spare cells of %s, written by scripts/spare_map.py from build/%s/final.def" % (level, level),
              "# Lower-left corners in um", "\t".join(columns)]
-    for name, cell, x, y, orient, pins in spares:
-        ties = ",".join("%s=%s" % item for item in sorted(pins.items()) if [name, item[0]] != untie)
-        fields = [name, cell, "%.3f" % x, "%.3f" % y, orient, ties or "-"]
+    for name, cell, x, y, orient, ties, clock in spares:
+        tied = ",".join("%s=%s" % item for item in sorted(ties.items()) if [name, item[0]] != untie)
+        clocked = ",".join("%s=%s" % item for item in sorted(clock.items()) if [name, item[0]] != untie)
+        fields = [name, cell, "%.3f" % x, "%.3f" % y, orient, tied or "-", clocked or "-"]
         if level == "hist_part":
             for origin_x, origin_y in PART_ORIGINS:
                 fields += ["%.3f" % (origin_x + x), "%.3f" % (origin_y + y), orient]
@@ -211,13 +216,31 @@ def layouts(folder):
         layout.write(os.path.join(folder, level + ".gds"))
 
 
+def changed_spares(tie_clock, open_pin):
+    """The partition's spares with a flop's clock pin moved onto the tie net, or with a pin left open."""
+    spares = []
+    for name, cell, x, y, orient, ties, clock in PART_SPARES:
+        ties, clock = dict(ties), dict(clock)
+        if name == tie_clock:
+            clock = {pin: TIE for pin in clock}
+        if open_pin and name == open_pin[0]:
+            ties.pop(open_pin[1], None)
+            clock.pop(open_pin[1], None)
+        spares.append((name, cell, x, y, orient, ties, clock))
+    return spares
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder")
     parser.add_argument("--drop", help="leave this file out of the set")
     parser.add_argument("--rename-pin", nargs=2, metavar=("OLD", "NEW"), help="rename a pin in the top's LEF")
     parser.add_argument("--untie", nargs=2, metavar=("INSTANCE", "PIN"),
-                        help="leave this tie net out of the partition's spare map")
+                        help="leave this pin's net out of the partition's spare map")
+    parser.add_argument("--tie-clock", metavar="INSTANCE",
+                        help="put this spare flop's clock pin on its tie net in the netlist and the map")
+    parser.add_argument("--open", nargs=2, metavar=("INSTANCE", "PIN"),
+                        help="leave this pin of a partition spare open in the netlist and the map")
     args = parser.parse_args()
     os.makedirs(args.folder, exist_ok=True)
 
@@ -229,7 +252,8 @@ def main():
     write(args.folder, "hist_top.lef", lef("hist_top", TOP_SIZE, top_pins))
     for corner in CORNERS:
         write(args.folder, "hist_top_%s.lib" % corner, liberty("hist_top", corner, TOP_PINS))
-    write(args.folder, "hist_part.v", part_netlist())
+    part_spares = changed_spares(args.tie_clock, args.open)
+    write(args.folder, "hist_part.v", part_netlist(part_spares))
     write(args.folder, "hist_top.v", top_netlist())
     for mode in MODES:
         write(args.folder, "hist_top_%s.sdc" % mode, sdc(mode))
@@ -239,7 +263,7 @@ def main():
                   '*SPEF "IEEE 1481-1998"\n*DESIGN "%s"\n*T_UNIT 1 NS\n' % level)
     write(args.folder, "chain_map.rst", chain_map())
     write(args.folder, "hist_top_scan_order.tsv", scan_order())
-    write(args.folder, "hist_part_spares.tsv", spare_table("hist_part", PART_SPARES, args.untie or []))
+    write(args.folder, "hist_part_spares.tsv", spare_table("hist_part", part_spares, args.untie or []))
     write(args.folder, "hist_top_spares.tsv", spare_table("hist_top", TOP_SPARES, []))
     write(args.folder, "spare_map.rst", spare_summary())
     layouts(args.folder)
