@@ -439,7 +439,8 @@ check-floorplan: build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).odb
 		--start build/$(LEVEL)/scan_swap.def $(if $(PART_DEF_$(LEVEL)),--part-def $(PART_DEF_$(LEVEL)))
 
 # The grid rule must fail on the spine's west strip as release 1.2 built it,
-# and pass once its rails are carried to the outer straps.
+# and pass once its rails are carried to the outer straps. It must also fail
+# where a carried stack goes on to TopMetal2 under a VDD strap.
 GRID_CASE := tests/cases/check_floorplan/spine_grid
 
 check-floorplan-case: $(PART_LEF)
@@ -451,6 +452,11 @@ check-floorplan-case: $(PART_LEF)
 	@while read -r line; do grep -qF "$$line" build/spine_grid_case/bad.log \
 		|| { echo "1.2 spine grid: '$$line' not reported"; exit 1; }; done < $(GRID_CASE)/bad.expected
 	@echo "1.2 spine grid: caught"
+	! python3 scripts/check_floorplan.py --level hist_top --only grid --def build/spine_grid_case/carried_top_via.def \
+		> build/spine_grid_case/carried_top_via.log 2>&1
+	@while read -r line; do grep -qF "$$line" build/spine_grid_case/carried_top_via.log \
+		|| { echo "2.0 carried TopVia2: '$$line' not reported"; exit 1; }; done < $(GRID_CASE)/carried_top_via.expected
+	@echo "2.0 carried TopVia2: caught"
 
 # Spare cells of a level: the count by kind, the area and the distance from
 # every logic cell to the nearest group

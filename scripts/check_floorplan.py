@@ -321,8 +321,9 @@ NET_VALUES = {"USE", "SOURCE", "WEIGHT", "VOLTAGE", "PATTERN", "ORIGINAL", "ESTC
 
 
 def read_lef_vias(paths):
-    """Routing and cut layers in stack order, and the layers of every fixed via."""
-    order, kinds, vias = [], {}, {}
+    """Routing and cut layers in stack order, and the layers and shapes (in
+    microns) of every fixed via."""
+    order, kinds, vias, shapes = [], {}, {}, {}
     for path in paths:
         tokens = []
         for line in open(path):
@@ -344,6 +345,7 @@ def read_lef_vias(paths):
                         kinds[name] = kind
                 elif key == "VIA":
                     vias[name] = via_layers(block)
+                    shapes[name] = via_shapes(block)
                 at = end + 2
             elif key in ("PROPERTYDEFINITIONS", "UNITS", "SPACING", "BEGINEXT"):
                 closing = "ENDEXT" if key == "BEGINEXT" else "END"
@@ -353,7 +355,7 @@ def read_lef_vias(paths):
                 at += 2
             else:
                 at += 1
-    return order, kinds, vias
+    return order, kinds, vias, shapes
 
 
 def via_layers(words):
@@ -368,6 +370,72 @@ def via_layers(words):
             if word == "LAYER" or (i and words[i - 1] == "+"):
                 layers.append(words[i + 1])
     return layers
+
+
+def is_number(word):
+    try:
+        float(word)
+    except ValueError:
+        return False
+    return True
+
+
+def via_shapes(words):
+    """Shapes of a via definition, LEF or DEF, as (layer, box) around the
+    via's origin in the definition's own units. A generated via gives its
+    cut array as one box."""
+    words = [word for word in re.findall(r"[^\s();]+", " ".join(words)) if word != "+"]
+    upper = [word.upper() for word in words]
+
+    def values(key, count, default):
+        if key not in upper:
+            return default
+        at = upper.index(key) + 1
+        found = [float(word) for word in words[at:at + count] if is_number(word)]
+        if len(found) != count:
+            raise ValueError("%s needs %d values" % (key, count))
+        return found
+
+    if "CUTSIZE" in upper:
+        bottom, cut, top = via_layers(words)
+        width, height = values("CUTSIZE", 2, None)
+        space_x, space_y = values("CUTSPACING", 2, (0.0, 0.0))
+        rows, columns = values("ROWCOL", 2, (1.0, 1.0))
+        bottom_x, bottom_y, top_x, top_y = values("ENCLOSURE", 4, (0.0,) * 4)
+        origin_x, origin_y = values("ORIGIN", 2, (0.0, 0.0))
+        offsets = values("OFFSET", 4, (0.0,) * 4)
+        half_x = (columns * width + (columns - 1) * space_x) / 2
+        half_y = (rows * height + (rows - 1) * space_y) / 2
+        shapes = [(cut, (origin_x - half_x, origin_y - half_y, origin_x + half_x, origin_y + half_y))]
+        for layer, grow_x, grow_y, shift_x, shift_y in ((bottom, bottom_x, bottom_y, *offsets[:2]),
+                                                        (top, top_x, top_y, *offsets[2:])):
+            x, y = origin_x + shift_x, origin_y + shift_y
+            shapes.append((layer, (x - half_x - grow_x, y - half_y - grow_y, x + half_x + grow_x, y + half_y + grow_y)))
+        return shapes
+
+    shapes, layer, at = [], None, 0
+    while at < len(words):
+        if upper[at] == "LAYER":
+            layer = words[at + 1]
+            at += 2
+        elif upper[at] in ("RECT", "POLYGON"):
+            at += 1
+            # DEF names the layer after RECT, LEF in a LAYER statement before it.
+            if not is_number(words[at]) and upper[at] != "MASK":
+                layer = words[at]
+                at += 1
+            if upper[at] == "MASK":
+                at += 2
+            points = []
+            while at < len(words) and is_number(words[at]):
+                points.append(float(words[at]))
+                at += 1
+            if layer is None or len(points) < 4 or len(points) % 2:
+                raise ValueError("a via shape without a layer or with odd coordinates")
+            shapes.append((layer, (min(points[0::2]), min(points[1::2]), max(points[0::2]), max(points[1::2]))))
+        else:
+            at += 1
+    return shapes
 
 
 def def_point(tokens, at, last):
@@ -421,16 +489,17 @@ def special_wiring(tokens, at, vias, cuts, wires, placed):
             elif token == "DO":
                 if not placed or tokens[at + 4].upper() != "STEP":
                     raise ValueError("via array without a via")
-                name, x, y = placed.pop()
+                name, x, y, orient = placed.pop()
                 columns, rows, step_x, step_y = (int(tokens[at + i]) for i in (1, 3, 5, 6))
-                placed += [(name, x + i * step_x, y + j * step_y) for i in range(columns) for j in range(rows)]
+                placed += [(name, x + i * step_x, y + j * step_y, orient) for i in range(columns) for j in range(rows)]
                 at += 7
             elif token.upper() in ORIENTS and placed:
+                placed[-1] = placed[-1][:3] + (token.upper(),)
                 at += 1
             else:
                 if last is None:
                     raise ValueError("via %s before any point" % token)
-                placed.append((token, last[0], last[1]))
+                placed.append((token, last[0], last[1], "N"))
                 # Later points of the path go on the via's other metal.
                 metals = [name for name in vias.get(token, []) if name not in cuts]
                 layer = metals[1 - metals.index(layer)] if len(metals) == 2 and layer in metals else None
@@ -442,14 +511,17 @@ def special_wiring(tokens, at, vias, cuts, wires, placed):
 
 
 def special_net(statement, vias, cuts):
-    """Wires and vias of one SPECIALNETS statement, in database units."""
+    """Wires, vias and instance pins of one SPECIALNETS statement, in database units."""
     tokens = re.findall(r"[()]|[^\s()]+", statement)
     if len(tokens) < 2 or tokens[0] != "-":
         raise ValueError("not a net")
-    wires, placed = [], []
+    wires, placed, pins = [], [], []
     at = 2
     while at < len(tokens) and tokens[at] == "(":
-        at = tokens.index(")", at) + 1
+        end = tokens.index(")", at)
+        if end - at >= 3:
+            pins.append((tokens[at + 1], tokens[at + 2]))
+        at = end + 1
     while at < len(tokens):
         if tokens[at] != "+" or at + 1 >= len(tokens):
             raise ValueError("unexpected %s" % tokens[at])
@@ -465,18 +537,19 @@ def special_net(statement, vias, cuts):
             wires.append((layer, "RECT", (min(first[0], second[0]), min(first[1], second[1]),
                                           max(first[0], second[0]), max(first[1], second[1]))))
         elif key == "VIA":
-            name = tokens[at]
+            name, orient = tokens[at], "N"
             at += 1
             while at < len(tokens) and tokens[at] != "(":
                 if tokens[at] == "+" and tokens[at + 1].upper() == "MASK":
                     at += 3
                 elif tokens[at].upper() in ORIENTS:
+                    orient = tokens[at].upper()
                     at += 1
                 else:
                     raise ValueError("unexpected %s after + VIA" % tokens[at])
             while at < len(tokens) and tokens[at] == "(":
                 point, at = def_point(tokens, at, None)
-                placed.append((name, point[0], point[1]))
+                placed.append((name, point[0], point[1], orient))
         elif key in NET_VALUES:
             at += 1
         elif key == "FIXEDBUMP":
@@ -486,11 +559,12 @@ def special_net(statement, vias, cuts):
                 at += 1
         else:
             raise ValueError("+ %s" % key)
-    return tokens[1], wires, placed
+    return tokens[1], wires, placed, pins
 
 
-def read_supply(path, lef_vias, cuts, sites):
-    """Rows, special wiring and via definitions of a DEF, in database units."""
+def read_supply(path, lef_vias, lef_shapes, cuts, sites, blocks):
+    """Rows, special wiring, via definitions and placed blocks of a DEF, in
+    database units."""
     text = open(path).read()
     units = re.search(r"^\s*UNITS DISTANCE MICRONS (\d+)", text, re.M)
     if not units:
@@ -515,8 +589,20 @@ def read_supply(path, lef_vias, cuts, sites):
                          bottom + height))
 
     vias = dict(lef_vias)
+    shapes = {name: [(layer, tuple(round(value * scale) for value in box)) for layer, box in found]
+              for name, found in lef_shapes.items()}
     for statement in def_statements(text, "VIAS"):
-        vias[statement.split()[1]] = via_layers(statement.replace("(", " ( ").split())
+        words = statement.replace("(", " ( ").split()
+        vias[words[1]] = via_layers(words)
+        shapes[words[1]] = [(layer, tuple(round(value) for value in box)) for layer, box in via_shapes(words[2:])]
+
+    placed_blocks = {}
+    if blocks:
+        pattern = (r"^\s*-\s+(\S+)\s+(%s)\s[^;]*?\+\s*(?:PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)"
+                   % "|".join(re.escape(name) for name in sorted(blocks)))
+        for match in re.finditer(pattern, text, re.M):
+            name, master, x, y, orient = match.groups()
+            placed_blocks[name] = (master, int(x), int(y), orient)
 
     section = re.search(r"^SPECIALNETS\s+(\d+)\s*;(.*?)^END SPECIALNETS", text, re.M | re.S)
     if not section:
@@ -525,22 +611,26 @@ def read_supply(path, lef_vias, cuts, sites):
     statements = [statement.strip() for statement in section.group(2).split(";") if statement.strip()]
     for statement in statements:
         try:
-            name, wires, placed = special_net(statement, vias, cuts)
+            name, wires, placed, pins = special_net(statement, vias, cuts)
         except (ValueError, IndexError) as error:
             unparsed.append("%s: %s" % ((statement.split() + ["?", "?"])[1], error))
             continue
-        net = nets.setdefault(name, {"wires": [], "vias": []})
+        net = nets.setdefault(name, {"wires": [], "vias": [], "pins": []})
         net["wires"] += wires
         net["vias"] += placed
+        net["pins"] += pins
     if len(statements) != int(section.group(1)):
         unparsed.append("%d statements, header says %s" % (len(statements), section.group(1)))
-    return {"scale": scale, "rows": rows, "vias": vias, "nets": nets, "unparsed": unparsed}
+    return {"scale": scale, "rows": rows, "vias": vias, "shapes": shapes, "nets": nets,
+            "blocks": placed_blocks, "unparsed": unparsed}
 
 
-def check_grid(report, def_path, lef_paths, sites):
-    order, kinds, lef_vias = read_lef_vias(lef_paths)
+def check_grid(report, def_path, lef_paths, sites, macros):
     try:
-        supply = read_supply(def_path, lef_vias, {name for name, kind in kinds.items() if kind == "CUT"}, sites)
+        order, kinds, lef_vias, lef_shapes = read_lef_vias(lef_paths)
+        blocks = {name for name, macro in macros.items() if macro["class"].startswith("BLOCK")}
+        supply = read_supply(def_path, lef_vias, lef_shapes, {name for name, kind in kinds.items() if kind == "CUT"},
+                             sites, blocks)
     except (OSError, ValueError) as error:
         report.check("grid", False, "can't read the supply wiring of %s: %s" % (def_path, error))
         return
@@ -554,7 +644,7 @@ def check_grid(report, def_path, lef_paths, sites):
         report.check("grid", False, "%s or %s missing from the LEF layers" % (STACK_BOTTOM, STACK_TOP))
         return
     needed = {name for name in order[order.index(STACK_BOTTOM):order.index(STACK_TOP)] if kinds[name] == "CUT"}
-    used = {name for net in nets.values() for name, _, _ in net["vias"]}
+    used = {name for net in nets.values() for name, _, _, _ in net["vias"]}
     unknown = sorted(name for name in used if name not in vias)
     undefined = sorted(name for name in used if name in vias
                        and (not vias[name] or any(layer not in kinds for layer in vias[name])))
@@ -568,7 +658,7 @@ def check_grid(report, def_path, lef_paths, sites):
     stacks, straps, metal1, top_metal = {}, [], [], {}
     for net, content in nets.items():
         cuts = {}
-        for name, x, y in content["vias"]:
+        for name, x, y, _ in content["vias"]:
             cuts.setdefault((x, y), set()).update(layer for layer in vias.get(name, []) if kinds.get(layer) == "CUT")
         top_metal[net] = [box for layer, _, box in content["wires"] if layer == STACK_TOP]
         for layer, shape, box in content["wires"]:
@@ -665,6 +755,175 @@ def check_grid(report, def_path, lef_paths, sites):
                  % (len(rows), len(checked), ", ".join("%s %d" % item for item in sorted(least.items())) or "none",
                     len(short_rows), RAIL_STACKS, listed[:LISTED_MISSES]))
 
+    check_supply_shapes(report, supply, order, kinds, macros)
+
+
+# Shapes of the supply nets
+# Boxes are bucketed on squares of this side (um) to find the pairs that touch.
+BUCKET = 10.0
+TURNS = {"N": lambda x, y, w, h: (x, y), "S": lambda x, y, w, h: (w - x, h - y),
+         "W": lambda x, y, w, h: (h - y, x), "E": lambda x, y, w, h: (y, w - x),
+         "FN": lambda x, y, w, h: (w - x, y), "FS": lambda x, y, w, h: (x, h - y),
+         "FW": lambda x, y, w, h: (y, x), "FE": lambda x, y, w, h: (h - y, w - x)}
+
+
+def turned(box, orient, width=0, height=0):
+    """Box under a DEF orientation. An instance's box, given its unturned
+    width and height, stays above and right of its location, and a via's box
+    turns about the via's origin."""
+    turn = TURNS[orient]
+    (ax, ay), (bx, by) = turn(box[0], box[1], width, height), turn(box[2], box[3], width, height)
+    return (min(ax, bx), min(ay, by), max(ax, bx), max(ay, by))
+
+
+def moved(box, x, y):
+    return (box[0] + x, box[1] + y, box[2] + x, box[3] + y)
+
+
+def touch(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+class ShapeIndex:
+    """Shape numbers by layer and square of a grid."""
+
+    def __init__(self, step):
+        self.step = step
+        self.cells = {}
+
+    def keys(self, layer, box):
+        step = self.step
+        return [(layer, i, j) for i in range(int(box[0] // step), int(box[2] // step) + 1)
+                for j in range(int(box[1] // step), int(box[3] // step) + 1)]
+
+    def add(self, layer, box, number):
+        for key in self.keys(layer, box):
+            self.cells.setdefault(key, []).append(number)
+
+    def near(self, layer, box):
+        for key in self.keys(layer, box):
+            yield from self.cells.get(key, ())
+
+
+def check_supply_shapes(report, supply, order, kinds, macros):
+    scale, nets = supply["scale"], supply["nets"]
+
+    def um(value):
+        return "%.2f" % (value / scale)
+
+    # every shape of the supply nets, with the block pins they join
+    index = ShapeIndex(round(BUCKET * scale))
+    shapes = []
+
+    def add(layer, box, net, kind, label, via=None):
+        index.add(layer, box, len(shapes))
+        shapes.append({"layer": layer, "box": box, "net": net, "kind": kind, "label": label, "via": via})
+
+    placed, malformed = [], []
+    rank = {name: number for number, name in enumerate(order)}
+    for net, content in sorted(nets.items()):
+        for layer, shape, box in content["wires"]:
+            add(layer, box, net, "wire", shape or "wire")
+        for name, x, y, orient in content["vias"]:
+            via = {"net": net, "name": name, "x": x, "y": y, "metals": {}}
+            for layer, box in supply["shapes"].get(name, []):
+                if kinds.get(layer) == "ROUTING":
+                    via["metals"].setdefault(layer, []).append(len(shapes))
+                add(layer, moved(turned(box, orient), x, y), net, "via", name, len(placed))
+            metals = sorted(via["metals"], key=rank.get)
+            if len(metals) != 2:
+                malformed.append("%s %s (%s, %s)" % (net, name, um(x), um(y)))
+                metals = [None, None]
+            via["bottom"], via["top"] = metals
+            placed.append(via)
+    pin_nets = {}
+    for net, content in nets.items():
+        for owner, pin in content["pins"]:
+            pin_nets[(owner, pin)] = net
+    for instance, (master, x, y, orient) in sorted(supply["blocks"].items()):
+        macro = macros[master]
+        width, height = (round(size * scale) for size in macro["size"])
+        for pin_name, pin in sorted(macro["pins"].items()):
+            net = pin_nets.get((instance, pin_name), pin_nets.get(("*", pin_name)))
+            if net is None:
+                continue
+            for layer, *rect in pin["rects"]:
+                box = turned(tuple(round(value * scale) for value in rect), orient, width, height)
+                add(layer, moved(box, x, y), net, "pin", "%s pin of %s" % (pin_name, plain(instance)))
+
+    # no shape of one net touches a shape of another on the same layer
+    shorts = set()
+    for (layer, _, _), numbers in index.cells.items():
+        by_net = {}
+        for number in numbers:
+            by_net.setdefault(shapes[number]["net"], []).append(number)
+        if len(by_net) < 2:
+            continue
+        groups = sorted(by_net.items())
+        for position, (_, first) in enumerate(groups):
+            for _, second in groups[position + 1:]:
+                for a in first:
+                    for b in second:
+                        if touch(shapes[a]["box"], shapes[b]["box"]) \
+                                and not shapes[a]["kind"] == shapes[b]["kind"] == "pin":
+                            shorts.add((a, b))
+    places = []
+    for a, b in shorts:
+        one, other = shapes[a], shapes[b]
+        box = (max(one["box"][0], other["box"][0]), max(one["box"][1], other["box"][1]),
+               min(one["box"][2], other["box"][2]), min(one["box"][3], other["box"][3]))
+        places.append((one["layer"], (box[1] + box[3]) // 2, (box[0] + box[2]) // 2, one, other))
+    places.sort(key=lambda place: (rank.get(place[0], -1), place[1], place[2]))
+    listed = ["%s (%s, %s) %s %s and %s %s" % (layer, um(x), um(y), one["net"], one["label"], other["net"], other["label"])
+              for layer, y, x, one, other in places]
+    report.check("grid", not shorts, "%d shapes of %d supply nets, overlaps of two nets on one layer: %d %s"
+                 % (len(shapes), len(nets), len(shorts), listed[:LISTED_MISSES]))
+
+    # every via lands on a wire of its own net at both ends, directly or
+    # through the vias stacked on it
+    def lands(number, layer, below, done):
+        via = placed[number]
+        for own in via["metals"][layer]:
+            for other in index.near(layer, shapes[own]["box"]):
+                shape = shapes[other]
+                if shape["net"] != via["net"] or not touch(shape["box"], shapes[own]["box"]):
+                    continue
+                if shape["kind"] != "via":
+                    return True
+                neighbour = placed[shape["via"]]
+                if shape["via"] != number and neighbour["top" if below else "bottom"] == layer and done[shape["via"]]:
+                    return True
+        return False
+
+    def strangers(number, layer):
+        via = placed[number]
+        found = {shapes[other]["net"] for own in via["metals"][layer] for other in index.near(layer, shapes[own]["box"])
+                 if shapes[other]["net"] != via["net"] and touch(shapes[other]["box"], shapes[own]["box"])}
+        return " on " + "+".join(sorted(found)) if found else ""
+
+    whole = [number for number, via in enumerate(placed) if via["bottom"]]
+    down, up = [False] * len(placed), [False] * len(placed)
+    for number in sorted(whole, key=lambda number: rank[placed[number]["bottom"]]):
+        down[number] = lands(number, placed[number]["bottom"], True, down)
+    for number in sorted(whole, key=lambda number: -rank[placed[number]["top"]]):
+        up[number] = lands(number, placed[number]["top"], False, up)
+    loose, ends = [], {"bottom": 0, "top": 0}
+    for number in whole:
+        via = placed[number]
+        open_ends = [end for end, landed in (("bottom", down[number]), ("top", up[number])) if not landed]
+        for end in open_ends:
+            ends[end] += 1
+        if open_ends:
+            loose.append((via["y"], via["x"], "%s %s (%s, %s) %s" % (
+                via["net"], via["name"], um(via["x"]), um(via["y"]),
+                ", ".join("%s %s%s" % (end, via[end], strangers(number, via[end])) for end in open_ends))))
+    loose.sort()
+    report.check("grid", not loose and not malformed,
+                 "%d supply vias, %d without a wire of their own net at an end (%d bottom, %d top) %s, "
+                 "without two metal layers %d %s"
+                 % (len(placed), len(loose), ends["bottom"], ends["top"], [place[2] for place in loose][:LISTED_MISSES],
+                    len(malformed), malformed[:LISTED_MISSES]))
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -686,7 +945,7 @@ def main():
     lefs, layers, row_sites = read_lef(lef_paths)
     report = Report(level, read_pending(args.pending))
     if args.only:
-        check_grid(report, args.def_file, lef_paths, row_sites)
+        check_grid(report, args.def_file, lef_paths, row_sites, lefs)
         return report.finish([args.only])
 
     design = read_def(args.def_file)
@@ -891,7 +1150,7 @@ def main():
                  "signal wires on %s" % (sorted(routed) or "nothing yet"))
 
     # power grid
-    check_grid(report, args.def_file, lef_paths, row_sites)
+    check_grid(report, args.def_file, lef_paths, row_sites, lefs)
 
     # scan
     twins = tcl_dict(settings["scan_twins"])
