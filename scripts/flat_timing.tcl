@@ -179,12 +179,15 @@ set wrong [lsort -unique [lsearch -all -inline -not -exact $wrong ""]]
 # Every driver should have parasitics. A SPEF of another netlist, or of
 # another version of it, leaves many drivers without them or joins only
 # part of their loads. The placement estimate leaves out some nets of its
-# own accord, so estimated levels are reported but not judged.
+# own accord, so estimated levels are reported but not judged. An output
+# left open, as on a spare cell, has no wire to annotate and is counted
+# apart.
 with_output_to_variable annotation {
   report_parasitic_annotation -report_unannotated
 }
 foreach level [concat hist_top $parts] {
   set bare($level) 0
+  set open($level) 0
 }
 foreach line [split $annotation \n] {
   if {[regexp {^\s+(\S+)$} $line -> pin]} {
@@ -192,7 +195,12 @@ foreach line [split $annotation \n] {
     if {$level ni $parts} {
       set level hist_top
     }
-    incr bare($level)
+    set pins [get_pins -quiet $pin]
+    if {[llength $pins] == 1 && [llength [get_nets -quiet -of_objects $pins]] == 0} {
+      incr open($level)
+    } else {
+      incr bare($level)
+    }
   }
 }
 
@@ -210,8 +218,8 @@ foreach net [get_nets -hierarchical *] {
 set bare_limit 0.001
 foreach level [concat hist_top $parts] {
   set share [expr {double($bare($level)) / max(1, $net_count($level))}]
-  set line [format "%s: %d of %d nets without or with partial parasitics (%.2f%%)" \
-    $level $bare($level) $net_count($level) [expr {100.0 * $share}]]
+  set line [format "%s: %d of %d nets without or with partial parasitics (%.2f%%), %d open outputs apart" \
+    $level $bare($level) $net_count($level) [expr {100.0 * $share}] $open($level)]
   puts "parasitics $line"
   set module [expr {$level eq "hist_top" ? "hist_top" : "hist_part"}]
   if {$share > $bare_limit && $module ni $estimated} {
