@@ -532,10 +532,13 @@ the cases below.
        following the core's flag, so the hazard of row n does not come back.
        No flop is added.
      - the whole-netlist runs from X with a reset of 4 core cycles on the
-       ECO'd top; the same bench fails on the frozen top
-       (``tests/cases/netlist_sim/frozen_top_reset``); the ``reset_orders``
-       and ``reset_alone`` runs of the patched testbench, and the first of
-       them failing on the frozen RTL (``make eco-bench eco-bench-case``)
+       ECO'd top, and from 2.0 on the top built from the RTL with the clear;
+       the same bench fails on a top without the clear (in 1.2 the frozen
+       top, from 2.0 one synthesized from the RTL without it,
+       ``make netlist-reset-case``); the ``reset_orders`` and
+       ``reset_alone`` runs of the testbench, and the first of them failing
+       on the RTL without the clear (``make reset-bench reset-bench-case``,
+       ``tests/cases/reset_clear``)
    * - p
      - The new clear is a crossing that sign-off does not know. In func,
        mbist and tap mode ``u_core_reset.release_chain[1]`` (core_clk) now
@@ -552,8 +555,9 @@ the cases below.
        With that entry the same check passes 18 of 18 items. Shift and
        capture need nothing, because the reset pins' ``other`` entry already
        takes the pin paths there.
-     - the crossings check of ``signoff/hist_top_eco.toml`` on the ECO'd
-       top's final layout
+     - the crossings check of the ECO's configuration on the ECO'd top's
+       final layout in 1.2; from 2.0 the entry stands in
+       ``signoff/hist_top.toml``, and the top's crossings check passes
    * - q
      - The clear is not limited to the overlap of the pins, and its release
        is not always on tck with the closed flag at the input, as the patch's
@@ -578,7 +582,7 @@ the cases below.
      - no run of our own reproduces the 300 ns case, whose only effect is a
        later acknowledgment and which is not visible at the pins; the four
        whole-netlist runs from X on the ECO'd netlists, and the
-       ``reset_orders`` run of the patched testbench (``make eco-bench``)
+       ``reset_orders`` run of the testbench (``make reset-bench``)
 
 We worked these cases through the handshake. The figures assume the 50 ns
 ``tap_tck`` period, which is longer than the three core cycles (23.4 ns) that
@@ -632,3 +636,185 @@ RTL, cycle by cycle, and ran random resets on a copy of it.
   no view load with a 1 in the pair, no unknown capture and no capture of the
   view from before overlapping resets. The unpatched RTL gave one load with a
   1 in the pair (seed 3).
+
+Power-grid mend and spare cells
+-------------------------------
+
+Release 2.0 lays both levels out again with two additions. The floorplan
+carries a row's Metal1 rail on under a TopMetal1 strap that lies in a macro's
+halo within ``rail_reach`` (8 um) of the row's end, at least
+``rail_clearance`` (2 um) from the macro, and joins it there with a copy of
+one of pdngen's Metal1 to TopMetal1 stacks. Placement adds groups of spare
+cells on a lattice over each level's rows for metal-only changes, and the
+hand-off carries a map of them. Both went to the same review, from the
+requirements, the specification's Power and Spare cells sections and the
+scripts, with the partition's routed 2.0 layout and the top's 2.0 floorplan,
+placement and routes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - t1
+     - The copy takes every via that pdngen placed at the first VSS point
+       holding both a Metal1 and a TopMetal1 via. That point lies under a
+       VSS TopMetal2 strap, so each of the top's 958 carried stacks also got
+       a TopVia2 with a 1.9 x 2.2 um TopMetal2 pad. Forty-six pads sit on
+       VDD TopMetal2 straps (every third one, at y = 147.42 + 151.2k um,
+       for example at (1,885.44, 1,961.82) um on the strap from 1,960.72 to
+       1,962.92 um) and short VDD to VSS. The other 860 stand alone and are
+       narrower than TopMetal2's 2 um minimum. The top's first 2.0 route
+       ended with 1,142 violations, all on TopMetal2 at the four halo
+       straps (906 minimum width, 190 spacing and 46 shorts), while the
+       floorplan check passed, because its grid area looks at each net
+       alone.
+     - serious
+     - The copy keeps only the vias from Metal1 to TopMetal1. The grid area
+       must also fail where VDD and VSS shapes overlap on one layer, or
+       where a supply via lands on no wire of its own net at its top layer,
+       with a bad case of the mended strip that has one TopVia2 under a VDD
+       strap.
+     - the top's 2.0 route, whose copied stack stops at TopMetal1 (the 52
+       TopVia2s left at carried points all lie on VSS straps, and detailed
+       routing ends with no violation); the grid area's two new rules, which
+       pass on both 2.0 layouts and report 46 shorts and 906 dangling vias on
+       a rebuilt copy of the broken floorplan, and ``make
+       check-floorplan-case`` with the case ``carried_top_via``; the 2.0
+       top's sign-off (LVS, DRC, and IR at 0.65% VDD and 0.66% VSS against
+       the 0.75% goal)
+   * - t2
+     - Each carried stack puts a pad 1.84 to 1.93 um wide on Metal2, Metal3
+       and Metal4 at every VSS rail, 7.56 um apart, down the four halo
+       straps. These run beside the pin edges of the partitions and code
+       tables, where the halos had left vertical tracks free. On the top's
+       2.0 placement the stacks take 3,972 Metal2 and 5,016 Metal4 tracks
+       from the global router, which ends with 1,072 overflows (Metal2 435,
+       Metal4 364, TopMetal1 223) against 340 with the stacks removed (115,
+       144 and 77). The gcells over the four halo straps hold 87, 91, 102
+       and 83 overflows on Metal2 and Metal4, against 17, 22, 11 and 9.
+     - minor
+     - None needed while the top routes. Its detailed route ends with no
+       violation and +0.90 ns of setup slack. Should a later route fail
+       beside these straps, fewer cuts in the carried stacks, or carrying
+       only to the partitions' halo straps, must be weighed against the
+       top's IR. Release 1.2's what-if gave 0.714% on VSS with the
+       partitions' halo straps alone.
+     - the top's 2.0 route (no violation left)
+   * - t3
+     - ``spare_map.py`` writes every connected pin of a spare under
+       ``tie_nets``, so a spare flop reads
+       ``CLK=clknet_leaf_125_core_clk,D=spare_r00c00_tie_3,RESET_B=spare_r00c00_tie_3``.
+       The hand-off check wants every listed net to be a tie net of the
+       group, and on maps written from both final layouts it reports
+       ``spare_r00c00_dfrbpq_1_0 is on clknet_leaf_125_core_clk, no tie
+       net of spare_r00c00`` and the like for all 40 spare flops of the
+       partition and all 30 of the top, so the hand-off cannot pass. The
+       case set hides this, because its good flop has CLK on the tie net,
+       which the specification rules out, and ``untied_spare`` unties CLK.
+     - moderate
+     - The map gives a flop's clock net in a column of its own and lists
+       only tied pins under ``tie_nets``. The hand-off check takes a spare
+       flop's clock pin on a net that leads back to ``core_clk``, as
+       ``check_spares.py`` does. The case set's flop hangs on ``core_clk``,
+       and ``untied_spare`` unties D.
+     - ``make handoff-case`` with the mended set, whose new cases
+       ``tied_clock`` and ``open_input`` are caught, and ``make handoff`` on
+       the 2.0 layouts of both levels
+   * - t4
+     - None found. The partition's 40 spare flops are 40 of the tree's
+       4,286 sinks, and the tree's skew of 168.4 ps passes. D and RESET_B
+       share a tie net and Q is open, so Q stays 0. Timing of the final
+       partition in func at the slow corner finds no path to either pin of
+       ``spare_r00c00_dfrbpq_1_0`` and no unconstrained endpoint. At the
+       typical corner a flop held in reset takes about 22 fJ a cycle inside
+       and 4 fJ in its 2.8 fF clock pin, 3.3 uW at 128 MHz, so the 190
+       spare flops of the chip add about 0.6 mW to release 1.2's 155.6 mW.
+     - none
+     - None needed. A flop held in reset with a constant D forms no timing
+       check and no crossing, and the added power is 0.4%.
+     - the sign-off runs of both levels with their spares, each SIGNOFF
+       PASS
+   * - t5
+     - None found. The 1.2 reset clear took one OR2
+       (``u_tap.u_valid_reset``, now at (1,457.28, 827.82) um), and the
+       top's group ``spare_r05c00``, about 66 um away, holds an
+       ``sg13g2_or2_1``. A launch refused in the cycle in which a
+       code-table access is served (row j1) adds one term to the launch
+       condition, which one NOR2 or A21OI makes. A spare at the 150 um
+       limit can lie 212 um away along the wires, about 37 fF each way on
+       Metal2 and Metal3. At the slow corner the OR2 then takes about
+       0.33 ns and the first driver about 0.16 ns more, so such a change
+       costs about 0.5 ns, against +0.39 ns on the partition's worst path.
+     - none
+     - None needed. A group makes a change of one or two gates and one
+       state bit in 0.5 ns or less. A change on a path with less slack
+       needs a nearer group, and a change of several bits needs as many
+       groups and is left to a new layout.
+     - ``check_spares.py`` on both final layouts (largest distance
+       121.89 um in the partition and 112.34 um in the top)
+   * - t6
+     - The specification's lattice table still reads TBD for the top, and
+       the top's settings expect about 30 groups at 1.6% on the spine and
+       channel rows. The top has rows only in the spine (the channel rows
+       are cut back to it), and its final layout holds 30 groups on a
+       3 x 13 lattice with a step of 155.4 x 155.3 um, 5,878.66 um2, 1.624%
+       of the other placed cells. The Power section says a carried rail is
+       joined by a stack from Metal1 to TopMetal1, which the code did not
+       do (row t1), and the Spare cells section says the map gives tie
+       nets, where it also gives the flops' clock nets (row t3).
+     - minor
+     - Fill in the top's row from its final layout, with the step as for
+       the partition, and reword the comment in the top's settings. Both
+       sections follow the fixes of rows t1 and t3.
+     - ``make check-spares LEVEL=hist_top`` on the top's final layout, whose
+       figures now stand in the specification's table; the settings' comment
+       is reworded with the Power and Spare cells text
+
+We worked these cases through the layouts.
+
+* Carried rails in the top. The floorplan carries 958 VSS rails and no VDD
+  rail, since both VDD straps of each side strip (1,457.04 and 1,507.44 um
+  in the west) lie over its rows. 266 rails run 4.94 um on under each of
+  the partitions' halo straps (1,431.84 and 1,885.44 um) and end 5.14 um
+  from the partition. 213 run 6.38 um on under each of the code tables'
+  halo straps (1,532.64 and 1,784.64 um) and end 3.70 um from tables 0
+  and 1 and 3.96 um from tables 2 and 3. The east straps are the mirror
+  images of the west about x = 1,658.64 um, and the north and south halves
+  are alike, so every instance of the partition sees the same reach, at
+  least 1.62 um inside the 8 um, and at least 3.70 um of clearance.
+* Rules of the carried rail. It is 0.44 um wide and at least 4.94 um long
+  (2.2 um2 against Metal1's minimum area of 0.09 um2), and the Via1 pad
+  (1.93 x 0.44 um) lies inside it, as in pdngen's own stacks. The stack
+  stands on the strap's own width, so it keeps the rail's clearance to the
+  macro. No VDD Metal1 comes within 0.18 um of a carried rail, so none
+  joins the wrong net, and each stays at the height of its own rail, so
+  none reaches a second row. The floorplan check's grid area passes on the
+  top, with at least 2 stacks on every VDD rail and 3 on every VSS rail.
+* The partition carries no rail. Its 55 straps cross the rows with a stack
+  at each of their 3,823 crossings, and the least-served rail has 27
+  stacks, so ``rail_reach`` and ``rail_clearance`` have no effect there.
+* Spares and the four instances. A partition spare is changed once in the
+  one partition layout, so the change reaches all four instances, and a
+  change for one instance alone must use the top's spares. The map places
+  each partition spare in each instance. ``spare_r00c00_a21oi_1_0`` at
+  (76.80, 302.40) um, FS, lands in ``u_part1`` (FS) at
+  (109.92, 1,746.36) um, N, which is 1,062.18 + 990.36 - 302.40 - 3.78,
+  and in ``u_part2`` (S) at (3,204.96, 1,746.36) um, FN, which is
+  1,891.68 + 1,392.48 - 76.80 - 2.40.
+* What the map gives. For each spare it gives the name, cell, lower-left
+  corner, orientation and the tie net of each input, and for the partition
+  the place in each instance. With the pins from the kit's LEF that is
+  what a metal-only change needs, once the flops' clock net stands apart
+  (row t3).
+* Ties and open outputs. A group's 28 inputs hang on 4 ties with 8, 8, 8
+  and 4 loads, and every output is open. The partition's sign-off LVS,
+  antenna, electrical and equivalence checks passed with its 720 spare
+  cells. The netlist has the same open outputs as the layout, and each tie
+  net stays inside its group.
+* Area. The partition's 40 groups take 7,838.21 um2, 1.541% of its other
+  cells, and the top's 30 take 1.624%, both within 1% to 2%.
