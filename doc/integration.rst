@@ -71,9 +71,9 @@ count the clock port's driver twice. The partition's views leave test_mode,
 scan_en and bist_en free, because the top times all its modes with one view
 per corner. ``make handoff`` writes the same views for the top into
 ``build/handoff/hist_top``, with the layouts, netlists and parasitics of both
-levels, the scan chain map and a SHA256SUMS file. From release 1.2 the top's
-files and views come from the ECO'd top's database (``build/hist_top_eco``)
-and the partition's from its own 1.1 database:
+levels, the scan chain map, the spare cell maps and a SHA256SUMS file. In
+release 1.2 the top's files came from the ECO'd top's database; from 2.0 they
+come from the top's own database again, since the reset clear is in its RTL:
 
 ====================================  =============================================
 file                                  content
@@ -91,6 +91,13 @@ file                                  content
                                       `scan chain map <chain_map.rst>`_
 ``hist_top_scan_order.tsv``           every chain cell by cell from ``scan_in``,
                                       with position, cell and clock
+``hist_part_spares.tsv``              every spare cell of the partition, with its
+                                      cell, place, orientation, tie nets and a
+                                      flop's clock net, and its place in each of
+                                      the four instances
+``hist_top_spares.tsv``               the same for the top's own spares
+``spare_map.rst``                     spare counts by kind, groups and lattice of
+                                      each level
 ====================================  =============================================
 
 The tap mode holds the same values as func, so its SDC has the same content
@@ -107,6 +114,39 @@ the clocks and test-pin values of each mode, and the chain lengths in the
 map with the cell order and the scan flops of the netlists. ``make
 handoff-case``, which CI runs, shows it failing on a small set with one file
 missing and on one with a pin renamed.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 2.0 both levels hold groups of spare cells on a lattice over
+their rows, 40 groups in the partition and 30 at the top, so that a small
+functional change can be made in the metal layers alone. Each group has two
+inverters, a buffer, two NAND2, two NOR2, an AND2, an OR2, an AND-OR and an
+OR-AND (both inverting), a MUX2, an XOR2 and a flop with asynchronous reset,
+with four tie-low cells. No logic cell is more than 150 um from a group (the
+figures of each layout are in ``spare_map.rst`` and the release record).
+
+A metal-only change goes like this:
+
+#. Synthesize the changed RTL and find the changed registers' cones, as the
+   project's ECO flow does (``scripts/eco_cones.py``).
+#. Map each new gate onto a spare of the same function in the group nearest
+   its loads and sources, from ``hist_top_spares.tsv`` or
+   ``hist_part_spares.tsv``. A function that no spare has is built from
+   NAND2, NOR2 and inverters.
+#. Disconnect the spare's inputs from its tie nets (the ``PIN=NET`` pairs in
+   the map) and connect them, and its output, to the cone's nets. Unused
+   inputs of a used cell stay tied. A new state bit uses the group's flop,
+   whose clock pin already hangs on the core clock tree; its reset and data
+   pins come off their tie nets.
+#. Route only the changed nets, keeping the base layers (Activ to Contact and
+   the cells' own Metal1) untouched, then run the equivalence check of the
+   new netlist against the changed RTL and the whole sign-off.
+
+A change inside the partition changes all four instances, since they share
+one layout; the partition's map gives each spare's place in all four. Spare
+gates and ties are ``dont_touch`` and spare flops are on no scan chain, so
+the chains and their lengths stay as in ``chain_map.rst``.
 
 The kit's extraction rules are nominal only, so the slow and fast SPEF files
 hold the same values and the corners differ by the cell libraries.

@@ -739,9 +739,10 @@ which is 10 mV for each ohm per square. The partition's TopMetal1 straps are
 2.2 um wide at a pitch of 50.4 um for each rail, which gives
 0.021 x 50.4 / 2.2 = 0.48 ohm per square and 4.8 mV. The rest of the top's
 share covers the spread from five taps a rail on the ring, three on the north
-side and two on the south side. Sign-off measured 0.69% on VDD and 0.88% on
-VSS at the top with the partitions' power included, and 0.09% and 0.14%
-inside the partition.
+side and two on the south side. Sign-off measured 0.65% on VDD and 0.66% on
+VSS at the top with the partitions' power included, and 0.08% and 0.15%
+inside the partition (2.0 candidate, ``runs/base_2_0.rst``; 1.2 read 0.69%
+and 0.88% at the top, before the rails were carried to the halo straps).
 
 Every strap of a level that crosses standard-cell rows reaches them through
 a via stack from Metal1 to TopMetal1 on each rail of its net, and in every
@@ -805,8 +806,13 @@ otherwise, as over an SRAM.
 level      pitch setting    lattice                  groups  spare area
 =========  ===============  =======================  ======  ==============
 partition  140 x 140 um     10 x 4, 138.3 x 130.4    40      7,838 um2
-top        160 x 160 um     3 x 13                   TBD     TBD
+top        160 x 160 um     3 x 13, 155.4 x 155.3    30      5,879 um2
 =========  ===============  =======================  ======  ==============
+
+On the 2.0 layouts the spares are 1.54% of the partition's other standard
+cells and 1.62% of the top's (``make check-spares`` on each level's final
+layout). The top's rows lie only in the spine, since the channel rows are cut
+back to it.
 
 The spare area is held between 1% and 2% of the level's standard-cell area,
 and no logic cell may stand more than 150 um from the nearest group's
@@ -815,8 +821,8 @@ on the final layout of each level. The starting utilization is still that of
 the synthesized netlist, before spares, and the check reports the placed
 utilization with and without them. The hand-off set carries a map of every
 spare (``hist_part_spares.tsv``, ``hist_top_spares.tsv``) with its cell,
-location and tie nets; the partition's map also gives each spare's place in
-each of the four instances.
+location, tie nets and, for a flop, its clock net; the partition's map also
+gives each spare's place in each of the four instances.
 
 
 Timing budgets
@@ -882,8 +888,9 @@ readout                     4,096 cycles                    release run, 7e43d47
                                                                                             most 4,096
 BIST                        10,314 core cycles              release run, 7e43d47            ``bench_bist_cycles`` at most
                                                                                             14,999
-static IR drop              partition 0.08% VDD and 0.10%   release run, 7e43d47            ``ir_drop_pct``, 0.6%
-                            VSS, top 0.68% on each rail                                     partition and 1.0% top
+static IR drop              partition 0.08% VDD and 0.15%   2.0 candidate                   ``ir_drop_pct``, 0.6%
+                            VSS, top 0.65% VDD and 0.66%                                    partition and 1.0% top
+                            VSS
 die                         3,317.28 x 2,086.56 um,         floorplan check, release 1.1    7 mm2, 1.6:1 within 1%
                             6.922 mm2 at 1.590:1            run
 ==========================  ==============================  ==============================  ==============================

@@ -166,7 +166,8 @@ set spare_tie sg13g2_tielo
 set spare_tie_fanout 8
 set spare_max_distance 150.0
 set spare_area_range {1.0 2.0}
-# About 30 groups on the spine and channel rows, 1.6% of the cell area.
+# About 30 groups on the spine's rows, to which the channel rows are cut
+# back, 1.6% of the cell area.
 set spare_pitch {160.0 160.0}
 
 # placement
