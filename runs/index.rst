@@ -349,3 +349,43 @@ the standard-cell area with scan flops, SRAMs excluded.
      - none in the incremental global route
      - 0; 1 cell added, 6 nets rerouted
      - 370,578 (top's own)
+   * - `2.0 base, first top route <base_2_0.rst>`_
+     - uncommitted, before 3e04b7f
+     - hist_top
+     - detailed routing; the carried stacks brought lone TopVia2 pads
+     - +0.702 (flow's report, func slow)
+     - 0
+     - +0.069 (flow's report, func fast)
+     - at global route, not recorded
+     - 1,142 on TopMetal2, route stopped
+     - not recorded
+   * - `2.0 candidate <base_2_0.rst>`_
+     - 82d5fd4 and later
+     - hist_part
+     - whole sign-off run with --record, SIGNOFF PASS; 40 spare groups
+     - +0.399
+     - 0
+     - +0.107
+     - 38 at global route, none after routing
+     - 0
+     - 516,483
+   * - `2.0 candidate <base_2_0.rst>`_
+     - 82d5fd4 and later
+     - hist_top
+     - whole sign-off run with --record, SIGNOFF PASS; 30 spare groups, IR 0.65% / 0.66%
+     - +0.970
+     - 0
+     - +0.059
+     - 1,487 at global route, none after routing
+     - 0
+     - 367,948 (top's own)
+   * - `ECO flow on the 2.0 top <base_2_0.rst>`_
+     - 82d5fd4 and later
+     - hist_top_eco
+     - test patch through detailed routing, finish and equivalence
+     - setup pass (flow's report)
+     - 0
+     - hold pass (flow's report)
+     - none in the incremental global route
+     - 0; 11 cells added, 2 removed, 18 nets rerouted
+     - not recorded
