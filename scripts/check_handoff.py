@@ -402,15 +402,19 @@ def clock_tracer(cells, library, clock, ports):
     return leads_back
 
 
-def level_library(report, path, level):
-    """The level's flow settings and the cells of its LEFs, or None where they can't be read."""
+def level_library(report, path, level, folder):
+    """The level's flow settings and the cells of its LEFs, or None where they can't be read.
+    A LEF that the set carries, such as the partition's abstract, is read from the set."""
     try:
         settings = read_settings(path, level)
         missing = [name for name in SPARE_SETTINGS if name not in settings]
         if missing:
             report.fault("%s: settings %s lack %s" % (level, path, ", ".join(missing)))
             return None
-        cells, _ = read_cell_lefs(tcl_list(settings["lef_files"]))
+        lefs = [os.path.join(folder, os.path.basename(lef))
+                if os.path.isfile(os.path.join(folder, os.path.basename(lef))) else lef
+                for lef in tcl_list(settings["lef_files"])]
+        cells, _ = read_cell_lefs(lefs)
     except subprocess.CalledProcessError as error:
         report.fault("%s: settings %s unreadable: %s" % (level, path, " ".join(error.stderr.split()[:20])))
         return None
@@ -530,7 +534,7 @@ def check_spares(report, folder, netlists, lefs, settings_files):
     """The spare maps, and their summary's counts."""
     counts = {}
     for level in (PART, TOP):
-        library = level_library(report, settings_files[level], level)
+        library = level_library(report, settings_files[level], level, folder)
         counts[level] = check_spare_table(report, folder, level, netlists, lefs, library) if library else None
     if None in counts.values():
         return
