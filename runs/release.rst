@@ -19,6 +19,121 @@ which the release run below was made.
    * - 1.2
      - c178482
      - release run, 6,558 s, partition and ECO'd top SIGNOFF PASS
+   * - 2.0
+     - 7e84133
+     - release run, 6,866 s, both levels SIGNOFF PASS
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base of both levels (``runs/base_2_0.rst``). The RTL
+and the testbench hold 1.2's reset clear and reset-order runs, the
+whole-netlist bench holds its resets for 4 core cycles, and constraints and
+limits are unchanged. The floorplan carries rails to the straps in the
+macros' halos, and placement adds spare cell groups at both levels. The ECO
+steps of 1.2 stay as the ECO flow, which CI runs on the 2.0 top with a test
+patch.
+
+1.2 and 2.0 side by side
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+1.2's figures are its release run's on c178482, and 2.0's the release run's
+on 7e84133 (the candidate gave the same ones). Slack is sign-off's, setup at
+the slow corner and hold at the fast one, over every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2
+     - 2.0
+   * - setup, partition / top / flat
+     - +0.414 / +1.117 / +0.410 ns
+     - +0.399 / +0.970 / +0.394 ns
+   * - hold, partition / top / flat
+     - +0.051 / +0.068 / +0.068 ns
+     - +0.107 / +0.059 / +0.059 ns
+   * - IR drop, partition VDD / VSS
+     - 0.09% / 0.14%
+     - 0.08% / 0.15%
+   * - IR drop, top VDD / VSS
+     - 0.686% / 0.879%
+     - 0.65% / 0.66%
+   * - power, partition / top with partitions
+     - 31.17 / 157.03 mW
+     - 31.26 / 157.40 mW
+   * - cells at synthesis, partition / top
+     - 23,551 / 12,142
+     - 23,551 / 12,125
+   * - placed cells, partition / top (sign-off)
+     - 29,639 / 20,027
+     - 30,257 / 19,969
+   * - spare groups, partition / top
+     - none
+     - 40 / 30 (720 / 540 cells with ties)
+   * - spare area, partition / top
+     - none
+     - 7,838 um2, 1.54% / 5,879 um2, 1.62%
+   * - starting utilization, partition / top (before spares)
+     - 63.30% / 63.06%
+     - 63.30% / 63.10%
+   * - placed utilization, partition / top (floorplan check)
+     - 70.65% / 74.95%
+     - 71.39% / 74.38%, spares included
+   * - global route overflow before detailed routing, partition / top
+     - 46 / 1,112
+     - 38 / 1,487
+   * - router and sign-off DRC violations
+     - 0 / 0 at both levels
+     - 0 / 0 at both levels
+   * - antenna
+     - sign-off pass at both levels; strict check of the top 0 markers
+     - sign-off pass at both levels; strict check of the top 0 markers
+
+The top's setup fell by 0.15 ns and its hold by 9 ps; both stay inside the
+partition's and the flat figures, and the flat hold equals the top's. The
+partition's hold rose from +0.051 to +0.107 ns; we did not trace which path
+moved. The top's VSS drop fell under the project's goal of 0.75% once each
+side strip row drains through three VSS stacks. The top holds 58 placed
+cells fewer than in 1.2 despite its 540 spare cells, so the repair and tree
+steps added about 600 cells fewer; which of them did was not traced.
+
+The release run
+~~~~~~~~~~~~~~~
+
+``make signoff THREADS=4 SIGNOFF_THREADS=10 SIGNOFF_RELEASE=--release`` ran
+in one call on a fresh clone of 7e84133, the commit that adds the
+candidate's record, into an empty build folder with an empty HOME. It built
+both levels from the committed files and ended with exit status 0 after
+6,866 s, leaving the clone unchanged::
+
+   SIGNOFF PASS hist_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS hist_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   pass grid         960 rows, 960 rails, least stacks on a rail VDD 2, VSS 3, 0 rows with a rail on fewer than 2 stacks []
+   SPARES area 5878.66 um2 of spare and spare tie cells, 1.624% of 362068.96 um2 of the other placed standard cells ...
+   SPARES distance 112.34 um from u_capture.time_q\[312\]$_DFF_P_ (sg13g2_sdfrbpq_1) to spare_r00c02, ... limit 150.0 um
+   SCAN SHIFT PASS: 24 chains, 844 to 845 flops, 1706 cycles
+   NETLIST SIM PASS: run tap from x, 25382 core cycles
+   top without the reset clear under a reset of 4 core cycles: caught
+   RTL without the reset clear under a reset of 4 core cycles: caught
+   flat timing func fast: setup 1.943 ns, hold 0.059 ns, ... PASS
+   STRICT ANTENNA PASS
+   HANDOFF PASS: 23 files
+
+Both runs passed their record checks (19 of 19 and 20 of 20 figures)
+against the candidate's, and the top its goals, the supply drop of 0.75% among
+them. Every own check of the candidate passed again on the same build: the
+floorplan and grid check and the spare check at both levels, scan shift,
+four-state on the RTL and on the netlists with its bad case, the
+whole-netlist runs from X after the 4-cycle reset and from a random state
+with the planted-fault case, the bad case of the top without the reset
+clear, the reset-order runs with their bad case, flat timing in every mode
+(+0.394 ns setup at slow, +0.059 ns hold at fast), strict antenna (0
+markers) and ``make handoff`` with the spare maps. The clone has no lock
+beside it, so sign-off's lock check was not applicable there; ``signoff
+lock`` passed in the working checkout. The ECO flow is not part of ``make
+signoff``; CI runs it (``.ci/run`` on a clean clone of 2d4dfdb, empty HOME:
+38 steps passed in 1,161 s).
 
 Release 1.2
 -----------
