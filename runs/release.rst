@@ -132,8 +132,11 @@ clear, the reset-order runs with their bad case, flat timing in every mode
 markers) and ``make handoff`` with the spare maps. The clone has no lock
 beside it, so sign-off's lock check was not applicable there; ``signoff
 lock`` passed in the working checkout. The ECO flow is not part of ``make
-signoff``; CI runs it (``.ci/run`` on a clean clone of 2d4dfdb, empty HOME:
-38 steps passed in 1,161 s).
+signoff``; CI runs it. On 7e84133 itself ``.ci/run`` passed 37 of 38 steps
+in 1,178 s: the hand-off check's small case read the partition's abstract
+from a build folder that CI had not filled yet. 2d4dfdb reads it from the
+set, and ``.ci/run`` on a clean clone of 2d4dfdb, with an empty HOME,
+passed all 38 steps in 1,161 s.
 
 Release 1.2
 -----------
