@@ -104,7 +104,9 @@ partition has finished its clear, ARM_SETTLE cycles have passed since the
 first ``tdc_epoch`` pulse, no step is in progress and no BIST run is busy.
 
 Software then writes the settings and the code table (CODE_INDEX followed by
-CODE_DATA0 to CODE_DATA7 for each entry) and sets CTRL.RUN. A step starts
+CODE_DATA0 to CODE_DATA7 for each entry) and sets CTRL.RUN. Both must be
+written before the step starts, because the block refuses settings writes and
+code-table accesses while a step is running or reading out. A step starts
 when RUN and READY are both 1. A step that starts while RUN rises from 0
 resets the code entry pointer, so shot k of the run uses entry k mod 256, and
 later steps of the same run continue the count. The first ``fire_shot``
@@ -114,9 +116,10 @@ readout starts.
 
 After the last shot's period, the sequencer waits until all partitions and
 crossing registers have been empty for 8 consecutive cycles and then starts
-the readout, with STATUS.READOUT at 1 until the last beat is accepted. If RUN
-is still 1, the next step starts a few cycles later. Clearing RUN lets the
-current step finish, shots and readout, and then the block stays idle.
+the readout, with STATUS.READOUT at 1 until the cycle after the last beat is
+accepted. If RUN is still 1, the next step starts a few cycles later.
+Clearing RUN lets the current step finish, shots and readout, and then the
+block stays idle.
 
 
 Readout stream
@@ -204,7 +207,8 @@ address        name               fields                                      ac
 0x008          STATUS             [0] RUNNING, [1] READOUT, [2] READY,        RO,     0
                                   [3] BIST_BUSY, [4] BIST_DONE,               W1C
                                   [5] BIST_FAIL, [8] START_REFUSED,
-                                  [9] BIST_REFUSED, [10] CODE_REFUSED
+                                  [9] BIST_REFUSED, [10] CODE_REFUSED,
+                                  [11] SETTINGS_REFUSED
 0x00C          SHOT_PERIOD        [15:0] cycles, a write below 192 stores     RW      192
                                   192
 0x010          STEP_SHOTS         [15:0] shots per step, 0 acts as 1          RW      1
@@ -226,8 +230,10 @@ address        name               fields                                      ac
 STATUS bits 0 to 5 follow the block's state. RUNNING and READOUT together
 cover a whole step. BIST_DONE rises at the end of a run and falls at the next
 launch, and BIST_FAIL is 1 when any macro failed in the last run. Bits 8 to
-10 are sticky and cleared by writing 1. A refusal in the same cycle as the
-clearing write leaves the bit set.
+11 are sticky and cleared by writing 1. A refusal in the same cycle as the
+clearing write leaves the bit set. The register file serves APB accesses one
+at a time, so only a refused TAP launch (bit 9) can meet a clearing write in
+one cycle.
 
 The threshold is stored as written, but 0 acts as 1 and 5 to 7 act as 4.
 RANGE_OFFSET is two's complement, so 0x3FD8 is -40 LSB. MATCH and
@@ -268,12 +274,21 @@ RUN = 1, BIST_START = 1     BIST busy             nothing, START_REFUSED and    
                                                   BIST_REFUSED set
 ==========================  ====================  ==================================  =======
 
-Settings written during a step are accepted, but the shots and timestamps
-around the write may see either value. Write them while the block is idle.
-A pair of history entries keeps the points that its spacing earned under the
-tolerances in force when its newer entry was scored. So for up to 64 cycles
-after a MATCH write, a photon can judge its own spacing under the new
-tolerances and an older pair under the old ones.
+SHOT_PERIOD, STEP_SHOTS, ARM_SETTLE, MATCH, RANGE_OFFSET and CHAN_MASK are
+the settings. A write to one of them is refused while STATUS.RUNNING or
+READOUT is 1. No register changes, nothing is sent to the partitions, the
+access ends with PSLVERR and SETTINGS_REFUSED is set. The register file
+decides in the core cycle in which it serves the access, from RUNNING and
+READOUT in that cycle. Reads are never refused, and CODE_INDEX is not a
+setting. Release 2.0 accepted settings writes during a step, so the shots
+and timestamps around such a write could see either value.
+
+Timestamps enter the histories between steps too, and a pair of history
+entries keeps the points that its spacing earned under the tolerances in
+force when its newer entry was scored. So for up to 64 cycles after a MATCH
+write, a photon can judge its own spacing under the new tolerances and an
+older pair under the old ones. This can only affect a step that starts
+within those 64 cycles.
 
 
 TAP
@@ -332,7 +347,41 @@ RUN write and TAP launch in one core cycle       RUN wins and the launch is refu
 APB launch and TAP launch in one core cycle      one launch, accepted or refused as a whole
 code-table access and a launch in one cycle      the access wins and the launch is refused
 RUN = 1 before READY                             RUN is stored and the step starts at READY
-settings write and traffic                       either value (free)
+settings write while RUNNING or READOUT is 1     refused with PSLVERR and SETTINGS_REFUSED, no
+                                                 register changes and nothing goes to the
+                                                 partitions
+settings write and the start of a step           accepted if served in or before the cycle in
+                                                 which the step starts, refused from the next
+                                                 cycle. With READY at 1 the step starts in the
+                                                 cycle after the CTRL write that sets RUN is
+                                                 served, so RUNNING reads 1 two cycles after
+                                                 that write, before the next APB access can
+                                                 reach the register file, and every settings
+                                                 write after it is refused. With RUN stored
+                                                 before READY, a write served in the cycle in
+                                                 which the step starts is in force for the
+                                                 whole step, except STEP_SHOTS, whose new count
+                                                 applies from the run's next step, because the
+                                                 step takes its count at the same edge.
+settings write and the end of a readout          refused if served up to cycle L + 1, where the
+                                                 last beat transfers at the edge that ends
+                                                 cycle L at the pins, since READOUT reads 1
+                                                 until then. From L + 2 the write is accepted
+                                                 if RUN is 0. If RUN is 1, RUNNING reads 1 from
+                                                 L + 2, whether the next step starts at once or
+                                                 waits for READY, so the write stays refused.
+settings write and a clearing write of bit 11    never in one cycle, since APB accesses are
+                                                 served one at a time. A clearing write clears
+                                                 a refusal served before it, and a refusal
+                                                 served after it sets the bit again.
+settings write starting just after a core reset  PSLVERR from the APB slave (no register
+                                                 changes, SETTINGS_REFUSED stays 0) or
+                                                 accepted, which one is free within 12 pclk
+                                                 cycles of the release (section Core reset).
+                                                 The register file never refuses it, because a
+                                                 reset leaves RUN, RUNNING and READOUT at 0,
+                                                 also through the post-reset clear.
+settings write and timestamps between steps      either value (free)
 drop and the counter's clearing write            counted or not (free)
 refusal and its bit's clearing write             the bit stays set
 ===============================================  ==============================================

@@ -22,7 +22,7 @@ selects IDCODE.
 ============  ======  ==========  ======  =====================  ======================
 instruction   code    register    length  captures               Update-DR
 ============  ======  ==========  ======  =====================  ======================
-IDCODE        0001    IDCODE      32      32'h1484_9001          no effect
+IDCODE        0001    IDCODE      32      32'h2484_9001          no effect
 MBIST_CTRL    1000    MBIST_CTRL  1       0                      1 launches BIST
 MBIST_STATUS  1001    STATUS      204     the BIST view (below)  no effect
 BYPASS        1111    BYPASS      1       0                      no effect
@@ -31,8 +31,20 @@ BYPASS        1111    BYPASS      1       0                      no effect
 Every other code, 0000 included, selects the bypass register. The block has
 no boundary-scan register, so EXTEST, SAMPLE and PRELOAD are not provided.
 
-The IDCODE value splits into version 1, part number 0x4849 and manufacturer
-field 0x000, with bit 0 at 1.
+The IDCODE value holds these fields.
+
+=====  ============  ======
+bits   field         value
+=====  ============  ======
+31:28  version       2
+27:12  part number   0x4849
+11:1   manufacturer  0x000
+0      fixed         1
+=====  ============  ======
+
+Every metal revision of the block must step the version, so that a test
+program can tell the revisions apart. Release 2.0 reads 32'h1484_9001
+(version 1).
 
 The data registers have no reset. Each shift starts with a Capture-DR, which
 loads the values in the table, so a reset value is never seen at
