@@ -71,9 +71,10 @@ count the clock port's driver twice. The partition's views leave test_mode,
 scan_en and bist_en free, because the top times all its modes with one view
 per corner. ``make handoff`` writes the same views for the top into
 ``build/handoff/hist_top``, with the layouts, netlists and parasitics of both
-levels, the scan chain map, the spare cell maps and a SHA256SUMS file. In
-release 1.2 the top's files came from the ECO'd top's database; from 2.0 they
-come from the top's own database again, since the reset clear is in its RTL:
+levels, the scan chain map, the spare cell maps, the list of changed masks and
+a SHA256SUMS file. In release 1.2 the top's files came from the ECO'd top's
+database; from 2.0 they come from the top's own database again, since the
+reset clear is in its RTL, and in 2.1 from the metal-revised top's:
 
 ====================================  =============================================
 file                                  content
@@ -92,12 +93,15 @@ file                                  content
 ``hist_top_scan_order.tsv``           every chain cell by cell from ``scan_in``,
                                       with position, cell and clock
 ``hist_part_spares.tsv``              every spare cell of the partition, with its
-                                      cell, place, orientation, tie nets and a
-                                      flop's clock net, and its place in each of
+                                      cell, place, orientation, tie nets, a
+                                      flop's clock net, any other nets, whether
+                                      a change uses it, and its place in each of
                                       the four instances
 ``hist_top_spares.tsv``               the same for the top's own spares
-``spare_map.rst``                     spare counts by kind, groups and lattice of
-                                      each level
+``spare_map.rst``                     used and left spares by kind, groups and
+                                      lattice of each level
+``mask_changes.tsv``                  every mask of the top, and whether its
+                                      shapes differ from the 2.0 top's GDS
 ====================================  =============================================
 
 The tap mode holds the same values as func, so its SDC has the same content
@@ -111,9 +115,13 @@ Liberty views and netlist, and of the partition's LEF, its netlist and its
 instances in the top's netlist, the die size in each LEF with
 the boundary in the GDS, the partitions and SRAMs merged into the top's GDS,
 the clocks and test-pin values of each mode, and the chain lengths in the
-map with the cell order and the scan flops of the netlists. ``make
-handoff-case``, which CI runs, shows it failing on a small set with one file
-missing and on one with a pin renamed.
+map with the cell order and the scan flops of the netlists. The ``used``
+column of each spare map must agree with the level's netlist. The mask list
+must have been written from the set's own top GDS, and may show no mask
+changed outside Metal1 to Metal4 and Via1 to Via3 (``--allowed-masks`` sets
+another list). ``make handoff-case``, which CI runs,
+shows it failing on small sets with one fault each, among them a mask list
+with Metal5 changed and a spare map without the ``used`` column.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -150,6 +158,49 @@ the chains and their lengths stay as in ``chain_map.rst``.
 
 The kit's extraction rules are nominal only, so the slow and fast SPEF files
 hold the same values and the corners differ by the cell libraries.
+
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only revision of the 2.0 top. Every cell keeps its
+place and orientation, and the fill, pins, outline and partitions are those of
+2.0. The change is built from the top's spare cells, whose inputs come off
+their tie nets and are wired on Metal1 to Metal4 through Via1 to Via3. A spare
+counts as used where an output drives a load or an input other than a flop's
+clock has left its tie nets, which ``scripts/spare_map.py`` reads from the DEF
+alone. The partition is not changed, so its map shows no used spare.
+
+``scripts/mask_changes.py`` compares the flattened geometry of the 2.0 and 2.1
+top GDS layer by layer (XOR), with the layer names and numbers read from the
+kit's own layer table, and writes ``mask_changes.tsv``. A layer that is in one
+file only counts as changed, and a layer that the table does not hold stops
+the run. Fill and slit purposes count with their layer's drawing. Pin, text
+and marker purposes are not masks and are listed apart, after the masks. Only
+polygons are compared, so a changed label does not show. ``make
+mask-changes-case`` shows it finding a moved Metal5 shape and an added Metal2
+shape, and a moved cell instance on the base layers.
+
+The table below is filled from the 2.1 hand-off run. Until then it lists the
+masks that the change is expected to touch. Every other mask, the base layers
+and Metal5 to TopMetal2 included, must stay as in 2.0.
+
+==========  ========  ================
+mask        changed   differing shapes
+==========  ========  ================
+Metal1      expected  not measured
+Metal2      expected  not measured
+Metal3      expected  not measured
+Metal4      expected  not measured
+Via1        expected  not measured
+Via2        expected  not measured
+Via3        expected  not measured
+==========  ========  ================
+
+The two releases are told apart by the TAP IDCODE, whose version field (bits
+31:28) steps with every metal revision. Release 2.0 reads 32'h1484_9001 and
+2.1 reads 32'h2484_9001 (`TAP register description <tap.rst>`_). The new
+sticky bit STATUS[11] (SETTINGS_REFUSED) is held in a spare flop, which is on
+no scan chain, so the 24 chains keep the lengths of 2.0 in ``chain_map.rst``.
 
 Layout
 ------

@@ -34,7 +34,10 @@ CLOCK_PORTS = {"core_clk": "core_clk", "pclk": "apb_pclk", "tck": "tap_tck"}
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 SPARE_NAME = re.compile(r"^(spare_r\d\dc\d\d)_(\w+?)_\d+$")
-SPARE_COLUMNS = ["instance", "cell", "x_um", "y_um", "orient", "tie_nets", "clock"]
+SPARE_COLUMNS = ["instance", "cell", "x_um", "y_um", "orient", "tie_nets", "clock", "signal_nets", "used"]
+MASK_COLUMNS = ["kind", "layer", "gds", "before_shapes", "after_shapes", "changed", "differing_polygons",
+                "differing_area_um2"]
+METAL_MASKS = "Metal1,Metal2,Metal3,Metal4,Via1,Via2,Via3"
 SPARE_SETTINGS = ("lef_files", "spare_flops", "spare_clock", "spare_clock_pin")
 NOT_CELLS = {"module", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
@@ -45,7 +48,7 @@ LISTED = 5
 def expected_files():
     files = ["%s.gds" % TOP, "%s.gds" % PART, "%s.lef" % TOP, "%s.lef" % PART, "%s.v" % TOP, "%s.v" % PART,
              "chain_map.rst", "%s_scan_order.tsv" % TOP, "%s_spares.tsv" % TOP, "%s_spares.tsv" % PART,
-             "spare_map.rst"]
+             "spare_map.rst", "mask_changes.tsv"]
     files += ["%s_%s.lib" % (TOP, corner) for corner in CORNERS]
     files += ["%s_%s.sdc" % (TOP, mode) for mode in MODES]
     files += ["%s_%s.spef" % (level, corner) for level in (TOP, PART) for corner in SPEF_CORNERS]
@@ -442,6 +445,9 @@ def check_spare_table(report, folder, level, netlists, lefs, library):
         instances = sorted(instance[1] for instance in netlists[TOP][TOP][1] if instance[0] == PART)
     columns = SPARE_COLUMNS + ["%s_%s" % (instance, field) for instance in instances
                                for field in ("x_um", "y_um", "orient")]
+    if "used" not in rows[0]:
+        report.fault("%s: no column used" % name)
+        return None
     if rows[0] != columns:
         report.fault("%s: columns %s, want %s" % (name, " ".join(rows[0]), " ".join(columns)))
         return None
@@ -454,8 +460,14 @@ def check_spare_table(report, folder, level, netlists, lefs, library):
         report.fault("%s.v: no input port %s for the spare flops' clock" % (level, clock))
     leads_back = clock_tracer(netlist, cells, clock, ports)
 
+    # Loads of each net, an output port counted as one
+    loads = Counter(net for master, pins in netlist.values() for pin, net in pins.items()
+                    if cells.get(master, {"pins": {}})["pins"].get(pin) != "OUTPUT")
+    loads.update(port for port, direction in ports.items() if direction == "output")
+
     frames = [(level, 2)] + [(TOP, len(SPARE_COLUMNS) + 3 * index) for index in range(len(instances))]
     found = {}
+    in_use = Counter()
     faults = []
     for row in rows[1:]:
         entry = dict(zip(columns, row))
@@ -474,22 +486,27 @@ def check_spare_table(report, folder, level, netlists, lefs, library):
             if x is None or y is None or not (0 <= x <= width and 0 <= y <= height) or orient not in ORIENTS:
                 faults.append("%s at %s %s %s is no place in %s" % (instance, *row[first:first + 3], frame))
 
-        # Tie and clock columns
-        ties, clocked = pin_pairs(entry["tie_nets"]), pin_pairs(entry["clock"])
+        # Tie, clock and signal columns
+        ties, clocked, signals = (pin_pairs(entry[column]) for column in ("tie_nets", "clock", "signal_nets"))
         flop = fnmatch.fnmatchcase(entry["cell"], flops)
-        if ties is None or clocked is None:
-            faults.append("%s has tie nets %s and clock %s, not PIN=NET pairs" % (instance, entry["tie_nets"],
-                                                                                  entry["clock"]))
+        if ties is None or clocked is None or signals is None:
+            faults.append("%s has tie nets %s, clock %s and signal nets %s, not PIN=NET pairs" % (
+                instance, entry["tie_nets"], entry["clock"], entry["signal_nets"]))
+            continue
+        if entry["used"] not in ("yes", "no"):
+            faults.append("%s has used %s, not yes or no" % (instance, entry["used"]))
             continue
         if flop and set(clocked) != {clock_pin}:
             faults.append("%s has clock %s, want %s=<net>" % (instance, entry["clock"], clock_pin))
         elif not flop and clocked:
             faults.append("%s is no spare flop but has clock %s" % (instance, entry["clock"]))
-        strays = [net for net in ties.values() if not re.fullmatch(r"%s_tie_\d+" % match.group(1), net)]
-        if not ties:
+        tie_net = re.compile(r"%s_tie_\d+" % match.group(1))
+        strays = [net for net in ties.values() if not tie_net.fullmatch(net)]
+        twice = (set(ties) & set(clocked)) | (set(ties) & set(signals)) | (set(clocked) & set(signals))
+        if not ties and not signals:
             faults.append("%s has no tie nets" % instance)
-        elif set(ties) & set(clocked):
-            faults.append("%s lists %s under both tie_nets and clock" % (instance, sorted(set(ties) & set(clocked))[0]))
+        elif twice:
+            faults.append("%s lists %s under two columns" % (instance, sorted(twice)[0]))
         elif strays:
             faults.append("%s is on %s, no tie net of %s" % (instance, strays[0], match.group(1)))
 
@@ -504,7 +521,7 @@ def check_spare_table(report, folder, level, netlists, lefs, library):
         if cell not in cells:
             faults.append("%s is not in the cell LEFs" % cell)
             continue
-        mapped = {**ties, **clocked}
+        mapped = {**ties, **clocked, **signals}
         for pin in sorted(set(pins) | set(mapped)):
             if pins.get(pin) != mapped.get(pin):
                 faults.append("%s %s is on %s in the netlist and on %s in the map"
@@ -515,6 +532,17 @@ def check_spare_table(report, folder, level, netlists, lefs, library):
         if flop and pins.get(clock_pin) and not leads_back(pins[clock_pin]):
             faults.append("%s %s is on %s, which does not lead back to %s through single-input cells"
                           % (instance, clock_pin, pins[clock_pin], clock))
+
+        # Use, as the netlist shows it
+        directions = cells[cell]["pins"]
+        wired = any(not tie_net.fullmatch(net) and (
+            (directions.get(pin) == "INPUT" and not (flop and pin == clock_pin))
+            or (directions.get(pin) == "OUTPUT" and loads[net] > 0)) for pin, net in pins.items())
+        if wired != (entry["used"] == "yes"):
+            faults.append("%s is marked used=%s, but the netlist has it %s" % (
+                instance, entry["used"], "wired into the logic" if wired else "on its tie nets alone"))
+        if entry["used"] == "yes":
+            in_use[cell] += 1
     spares = {instance for instance in netlist if instance.startswith("spare_")}
     for instance in sorted(spares - set(found)):
         faults.append("%s of %s.v is not in the map" % (instance, level))
@@ -525,9 +553,10 @@ def check_spare_table(report, folder, level, netlists, lefs, library):
     if len(faults) > LISTED:
         report.fault("%s: %d more" % (name, len(faults) - LISTED))
     clocked_count = sum(1 for cell in found.values() if fnmatch.fnmatchcase(cell, flops))
-    print("%s: %d spare cells%s, %d clocked from %s" % (
-        name, len(found), ", each placed in %d instances" % len(instances) if instances else "", clocked_count, clock))
-    return Counter(found.values())
+    print("%s: %d spare cells%s, %d clocked from %s, %d used" % (
+        name, len(found), ", each placed in %d instances" % len(instances) if instances else "", clocked_count, clock,
+        sum(in_use.values())))
+    return Counter(found.values()), in_use
 
 
 def check_spares(report, folder, netlists, lefs, settings_files):
@@ -539,11 +568,56 @@ def check_spares(report, folder, netlists, lefs, settings_files):
     if None in counts.values():
         return
     listed = {row[0]: row[1:] for row in rst_rows(read(os.path.join(folder, "spare_map.rst")), "Spare cells")}
-    for kind in sorted(set(counts[PART]) | set(counts[TOP]) | set(listed) - {"total"}):
-        want = [str(counts[PART][kind]), str(counts[TOP][kind])]
+    for kind in sorted(set(counts[PART][0]) | set(counts[TOP][0]) | set(listed) - {"total"}):
+        want = [str(figure) for level in (PART, TOP)
+                for figure in (counts[level][1][kind], counts[level][0][kind] - counts[level][1][kind])]
         if listed.get(kind) != want:
-            report.fault("spare_map.rst: %s %s, the maps have %s" % (kind, " and ".join(listed.get(kind, ["none"])),
-                                                                    " and ".join(want)))
+            report.fault("spare_map.rst: %s used and left %s, the maps have %s" % (
+                kind, " ".join(listed.get(kind, ["none"])), " ".join(want)))
+
+
+# Mask list
+
+def check_masks(report, folder, allowed):
+    """The masks that differ from the released layout, which must all be among the allowed."""
+    name = "mask_changes.tsv"
+    lines = read(os.path.join(folder, name)).splitlines()
+    if not lines or not lines[0].startswith("#") or "mask_changes.py" not in lines[0]:
+        report.fault("%s: no header naming the script that wrote it" % name)
+    after = [re.fullmatch(r"# after \S+ \(sha256 ([0-9a-f]{64})\)", line)
+             for line in lines if line.startswith("# after ")]
+    with open(os.path.join(folder, TOP + ".gds"), "rb") as file:
+        digest = hashlib.file_digest(file, "sha256").hexdigest()
+    if len(after) != 1 or not after[0] or after[0].group(1) != digest:
+        report.fault("%s: its revised layout is not the set's %s.gds" % (name, TOP))
+    rows = [line.split("\t") for line in lines if line and not line.startswith("#")]
+    if not rows or rows[0] != MASK_COLUMNS:
+        report.fault("%s: columns %s, want %s" % (name, " ".join(rows[0]) if rows else "none", " ".join(MASK_COLUMNS)))
+        return
+    masks, changed, others = set(), [], []
+    for row in rows[1:]:
+        entry = dict(zip(MASK_COLUMNS, row))
+        if len(row) != len(MASK_COLUMNS) or entry["changed"] not in ("yes", "no") \
+                or not entry["differing_polygons"].isdigit() or number(entry["differing_area_um2"]) is None:
+            report.fault("%s: malformed row %s" % (name, " ".join(row)))
+            return
+        if entry["changed"] == "no" and int(entry["differing_polygons"]) > 0:
+            report.fault("%s: %s has %s differing polygons but is marked unchanged" % (
+                name, entry["layer"], entry["differing_polygons"]))
+        if entry["kind"] == "mask":
+            masks.add(entry["layer"])
+            if entry["changed"] == "yes":
+                changed.append(entry["layer"])
+        elif entry["changed"] == "yes":
+            others.append(entry["layer"])
+    missing = [layer for layer in allowed if layer not in masks]
+    if missing:
+        report.fault("%s: no row for %s" % (name, " ".join(missing)))
+    for layer in changed:
+        if layer not in allowed:
+            report.fault("%s: %s changed, only %s may change" % (name, layer, " ".join(allowed)))
+    print("mask list: %d masks, %s changed%s" % (len(masks), " ".join(changed) or "none",
+                                                 ", and not masks: %s" % " ".join(others) if others else ""))
 
 
 def main():
@@ -552,6 +626,8 @@ def main():
     parser.add_argument("--doc-chain-map", help="the map in the documents, which must equal the set's")
     parser.add_argument("--part-settings", default="flow/%s.tcl" % PART)
     parser.add_argument("--top-settings", default="flow/%s.tcl" % TOP)
+    parser.add_argument("--allowed-masks", default=METAL_MASKS,
+                        help="masks that may differ from the released layout, comma-separated (default: %(default)s)")
     args = parser.parse_args()
     report = Report()
 
@@ -587,6 +663,7 @@ def main():
         check_parasitics(report, args.folder)
         check_chains(report, args.folder, netlists)
         check_spares(report, args.folder, netlists, lefs, {PART: args.part_settings, TOP: args.top_settings})
+        check_masks(report, args.folder, [layer for layer in args.allowed_masks.split(",") if layer])
     except (ValueError, StopIteration, IndexError, AttributeError, RuntimeError) as error:
         report.fault("unreadable: %s" % (error or type(error).__name__))
     if args.doc_chain_map and read(args.doc_chain_map) != read(os.path.join(args.folder, "chain_map.rst")):

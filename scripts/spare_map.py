@@ -4,6 +4,7 @@
 import argparse
 import fnmatch
 import os
+import re
 import sys
 from collections import Counter, defaultdict
 
@@ -48,9 +49,9 @@ def spare_rows(design, cells):
         width, height = cells[component["master"]]["size"]
         if component["orient"] in ("W", "E", "FW", "FE"):
             width, height = height, width
-        rows.append({"name": name.replace("\\", ""), "master": component["master"], "x": component["x"],
-                     "y": component["y"], "orient": component["orient"], "size": (width, height),
-                     "pins": pins_of[name]})
+        rows.append({"name": name.replace("\\", ""), "def_name": name, "master": component["master"],
+                     "x": component["x"], "y": component["y"], "orient": component["orient"],
+                     "size": (width, height), "pins": pins_of[name]})
     return rows
 
 
@@ -58,20 +59,51 @@ def pin_field(pins):
     return ",".join("%s=%s" % item for item in sorted(pins.items())) or "-"
 
 
+def tie_net(spare, net):
+    return re.fullmatch(r"%s_tie_\d+" % re.escape(spare_name(spare["name"])[0]), net) is not None
+
+
 def net_fields(spare, settings):
-    """The tie and clock columns of a spare. Only a spare flop's clock pin goes under clock."""
-    ties, clock = dict(spare["pins"]), {}
-    if fnmatch.fnmatchcase(spare["master"], settings["spare_flops"]):
-        pin = settings["spare_clock_pin"]
-        if pin in ties:
-            clock[pin] = ties.pop(pin)
-    return [pin_field(ties), pin_field(clock)]
+    """The tie, clock and signal columns of a spare. Only a spare flop's clock pin goes under clock."""
+    ties, clock, signals = {}, {}, {}
+    flop = fnmatch.fnmatchcase(spare["master"], settings["spare_flops"])
+    for pin, net in spare["pins"].items():
+        if flop and pin == settings["spare_clock_pin"]:
+            clock[pin] = net
+        elif tie_net(spare, net):
+            ties[pin] = net
+        else:
+            signals[pin] = net
+    return [pin_field(ties), pin_field(clock), pin_field(signals)]
+
+
+def used(spare, design, cells, settings):
+    """Whether a change uses the spare: an output drives a load, or an input other than a
+    flop's clock has left the group's tie nets. Only the DEF's connections are read."""
+    directions = cells[spare["master"]]["pins"]
+    flop = fnmatch.fnmatchcase(spare["master"], settings["spare_flops"])
+    for pin, net in spare["pins"].items():
+        if tie_net(spare, net):
+            continue
+        if directions.get(pin) == "INPUT" and not (flop and pin == settings["spare_clock_pin"]):
+            return True
+        if directions.get(pin) == "OUTPUT":
+            loads = [(instance, other) for instance, other in design["nets"].get(net, [])
+                     if (instance, other) != (spare["def_name"], pin) and not (
+                         instance in design["components"]
+                         and cells.get(design["components"][instance]["master"], {"pins": {}})["pins"].get(other)
+                         == "OUTPUT")]
+            if loads:
+                return True
+    return False
 
 
 def write_table(path, level, source, columns, lines, frame):
     with open(path, "w") as file:
         file.write("# Spare cells of %s, written by scripts/spare_map.py from %s\n" % (level, source))
         file.write("# Lower-left corners in um, %s\n" % frame)
+        file.write("# used is read from the DEF's connections alone: an output that drives a load, or an input "
+                   "other than a flop's clock off the group's tie nets\n")
         file.write("\t".join(columns) + "\n")
         for line in lines:
             file.write("\t".join(line) + "\n")
@@ -108,6 +140,8 @@ def main():
         if not rows:
             print("%s: no spare cells in %s" % (level, def_file))
             return 1
+        for spare in rows:
+            spare["used"] = used(spare, design, cells, settings)
         levels[level] = (design, rows, settings, def_file)
 
     # The partition's own frame starts at its die's lower-left corner.
@@ -121,12 +155,12 @@ def main():
         return 1
 
     os.makedirs(args.output_dir, exist_ok=True)
-    columns = ["instance", "cell", "x_um", "y_um", "orient", "tie_nets", "clock"]
+    columns = ["instance", "cell", "x_um", "y_um", "orient", "tie_nets", "clock", "signal_nets", "used"]
     lines = []
     for spare in part_spares:
         x, y = spare["x"] - die_x0, spare["y"] - die_y0
         line = [spare["name"], spare["master"], "%.3f" % x, "%.3f" % y, spare["orient"]]
-        line += net_fields(spare, part_settings)
+        line += net_fields(spare, part_settings) + ["yes" if spare["used"] else "no"]
         for _, component in instances:
             # Where the instance's outline lands, and where the cell lands within it
             origin = place_box(outline, component["orient"], 0.0, 0.0)
@@ -142,24 +176,36 @@ def main():
     top_spares, top_settings = levels[TOP][1:3]
     write_table(os.path.join(args.output_dir, "%s_spares.tsv" % TOP), TOP, args.top_def, columns,
                 [[spare["name"], spare["master"], "%.3f" % spare["x"], "%.3f" % spare["y"], spare["orient"]]
-                 + net_fields(spare, top_settings) for spare in top_spares], "in the top's frame")
+                 + net_fields(spare, top_settings) + ["yes" if spare["used"] else "no"] for spare in top_spares],
+                "in the top's frame")
 
     # summary
     counts = {level: Counter(spare["master"] for spare in rows) for level, (_, rows, _, _) in levels.items()}
+    in_use = {level: Counter(spare["master"] for spare in rows if spare["used"])
+              for level, (_, rows, _, _) in levels.items()}
     kinds = sorted(set(counts[PART]) | set(counts[TOP]))
     groups = {level: len({spare_name(spare["name"])[0] for spare in rows}) for level, (_, rows, _, _) in levels.items()}
     text = ["Spare cell map", "==============", "",
             "Spare cells stand in groups on a regular lattice over each level's rows, for changes made in the "
             "metal layers alone. The inputs of a group are held by the group's own tie cells (%s), except the "
-            "clock pin (%s) of each spare flop, which hangs on the %s clock tree. Every output is left open. "
-            "The cells are listed one per line in %s_spares.tsv and %s_spares.tsv, with the tied pins under "
-            "tie_nets and a flop's clock net under clock, and the partition's table also places each cell in "
-            "the top's frame for each of the %d instances." % (
+            "clock pin (%s) of each spare flop, which hangs on the %s clock tree. Every output is left open "
+            "until a change uses the cell. The cells are listed one per line in %s_spares.tsv and %s_spares.tsv, "
+            "with the tied pins under tie_nets, a flop's clock net under clock and any other net under "
+            "signal_nets, and the partition's table also places each cell in the top's frame for each of the "
+            "%d instances." % (
                 part_settings["spare_tie"], part_settings["spare_clock_pin"], part_settings["spare_clock"],
                 PART, TOP, len(instances)), "",
+            "A cell counts as used where one of its outputs drives a load, or an input other than a flop's "
+            "clock is off the group's tie nets. This is read from the connections in each level's DEF alone, "
+            "so a cell that a change wired up but left without a load counts as left.", "",
             "Spare cells", "-----------", ""]
-    text += table(["cell", PART, TOP], [[kind, counts[PART][kind], counts[TOP][kind]] for kind in kinds] +
-                  [["total", sum(counts[PART].values()), sum(counts[TOP].values())]])
+    text += table(["cell", PART + " used", PART + " left", TOP + " used", TOP + " left"],
+                  [[kind] + [figure for level in (PART, TOP)
+                             for figure in (in_use[level][kind], counts[level][kind] - in_use[level][kind])]
+                   for kind in kinds] +
+                  [["total"] + [figure for level in (PART, TOP)
+                                for figure in (sum(in_use[level].values()),
+                                               sum(counts[level].values()) - sum(in_use[level].values()))]])
     text += ["", "Groups", "------", ""]
     text += ["The lattice pitch is the one set for the level. Placement rounds it so that a whole number of "
              "steps spans the rows.", ""]
@@ -168,8 +214,9 @@ def main():
                    for level, (_, _, settings, def_file) in levels.items()])
     with open(os.path.join(args.output_dir, "spare_map.rst"), "w") as file:
         file.write("\n".join(text) + "\n")
-    print("spare map: %s %d cells in %d groups, %s %d cells in %d groups, %d instances of %s" % (
-        PART, len(part_spares), groups[PART], TOP, len(top_spares), groups[TOP], len(instances), PART))
+    print("spare map: %s %d cells in %d groups, %d used, %s %d cells in %d groups, %d used, %d instances of %s" % (
+        PART, len(part_spares), groups[PART], sum(in_use[PART].values()), TOP, len(top_spares), groups[TOP],
+        sum(in_use[TOP].values()), len(instances), PART))
     return 0
 
 

@@ -4,8 +4,12 @@
 import argparse
 import hashlib
 import os
+import sys
 
 import klayout.db as kdb
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "scripts"))
+from mask_changes import read_layer_table  # noqa: E402
 
 CORNERS = ("slow", "typ", "fast")
 MODES = {"func": (7.8125, 0, 0), "shift": (20.0, 1, 1), "capture": (7.8125, 1, 0), "mbist": (7.8125, 0, 0),
@@ -24,20 +28,30 @@ PART_SIZE = (20.0, 10.0)
 TOP_SIZE = (60.0, 30.0)
 PART_ORIGINS = [(5.0, 5.0), (30.0, 5.0)]
 
-# One spare group a level: instance, cell, lower-left (um), orientation, tied pins, clock pin
-# The partition's spare flop hangs on a leaf of the core clock tree.
+# One spare group a level: instance, cell, lower-left (um), orientation, tied pins, clock pin,
+# signal pins. The partition's spare flop hangs on a leaf of the core clock tree. One top
+# inverter is used, as a metal-only change would use it: it drives the D pin of top_q[1].
 TIE = "spare_r00c00_tie_0"
 CLOCK_LEAF = "clknet_leaf_0_core_clk"
+CHANGED_NET = "top_q_1_next"
 PART_SPARES = [
-    ("spare_r00c00_dfrbpq_1_0", "sg13g2_dfrbpq_1", 6.0, 5.78, "FS", {"D": TIE, "RESET_B": TIE}, {"CLK": CLOCK_LEAF}),
-    ("spare_r00c00_inv_1_0", "sg13g2_inv_1", 8.0, 2.0, "N", {"A": TIE}, {}),
-    ("spare_r00c00_tielo_0", "sg13g2_tielo", 9.44, 2.0, "N", {"L_LO": TIE}, {}),
+    ("spare_r00c00_dfrbpq_1_0", "sg13g2_dfrbpq_1", 6.0, 5.78, "FS", {"D": TIE, "RESET_B": TIE}, {"CLK": CLOCK_LEAF},
+     {}),
+    ("spare_r00c00_inv_1_0", "sg13g2_inv_1", 8.0, 2.0, "N", {"A": TIE}, {}, {}),
+    ("spare_r00c00_tielo_0", "sg13g2_tielo", 9.44, 2.0, "N", {"L_LO": TIE}, {}, {}),
 ]
 TOP_SPARES = [
-    ("spare_r00c00_inv_1_0", "sg13g2_inv_1", 40.0, 22.0, "N", {"A": TIE}, {}),
-    ("spare_r00c00_tielo_0", "sg13g2_tielo", 41.44, 22.0, "N", {"L_LO": TIE}, {}),
+    ("spare_r00c00_inv_1_0", "sg13g2_inv_1", 40.0, 22.0, "N", {"A": TIE}, {}, {}),
+    ("spare_r00c00_inv_1_1", "sg13g2_inv_1", 43.0, 22.0, "N", {}, {}, {"A": "tdc_valid", "Y": CHANGED_NET}),
+    ("spare_r00c00_tielo_0", "sg13g2_tielo", 41.44, 22.0, "N", {"L_LO": TIE}, {}, {}),
 ]
 OPEN_OUTPUTS = {"sg13g2_dfrbpq_1": "Q", "sg13g2_inv_1": "Y"}
+
+# Mask list rows, and the masks that a metal-only change touches with their differing shapes
+MASK_LAYERS = ["Activ", "GatPoly", "Cont", "Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4",
+               "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+CHANGED_MASKS = {"Metal1": 12, "Via1": 6, "Metal2": 9, "Via2": 4, "Metal3": 3}
+PIN_LAYERS = ["Metal2", "Metal3", "TopMetal2"]
 
 
 def write(folder, name, text):
@@ -90,9 +104,10 @@ def ports(pins):
 
 def spare_instances(spares):
     lines = [" wire %s;" % TIE]
-    for name, cell, _, _, _, ties, clock in spares:
-        connections = [".%s(%s)" % item for item in sorted({**ties, **clock}.items())]
-        if cell in OPEN_OUTPUTS:
+    for name, cell, _, _, _, ties, clock, signals in spares:
+        pins = {**ties, **clock, **signals}
+        connections = [".%s(%s)" % item for item in sorted(pins.items())]
+        if cell in OPEN_OUTPUTS and OPEN_OUTPUTS[cell] not in pins:
             connections.append(".%s()" % OPEN_OUTPUTS[cell])
         lines.append(" %s %s (%s);" % (cell, name, ", ".join(connections)))
     return lines
@@ -113,13 +128,13 @@ def part_netlist(spares):
 
 def top_netlist():
     names, declarations = ports(TOP_PINS)
-    lines = ["module hist_top (%s);" % ", ".join(names)] + declarations
+    lines = ["module hist_top (%s);" % ", ".join(names)] + declarations + [" wire %s;" % CHANGED_NET]
     for part in range(2):
         lines += [" wire part_out_%d;" % part,
                   " hist_part u_part%d (.core_clk(core_clk), .scan_in(scan_in[%d]), .scan_out(part_out_%d),"
                   " .hit(tdc_valid), .count());" % (part, part, part),
-                  " %s \\top_q[%d]$_DFF_P_  (.CLK(core_clk), .D(tdc_valid), .SCD(part_out_%d),"
-                  " .Q(scan_out[%d]));" % (FLOP, part, part, part)]
+                  " %s \\top_q[%d]$_DFF_P_  (.CLK(core_clk), .D(%s), .SCD(part_out_%d),"
+                  " .Q(scan_out[%d]));" % (FLOP, part, CHANGED_NET if part else "tdc_valid", part, part)]
     lines += spare_instances(TOP_SPARES)
     lines += [" %s \\u_code_table.u_macro  (.A_CLK(core_clk));" % MACRO, "endmodule", ""]
     return "\n".join(lines)
@@ -164,34 +179,67 @@ def scan_order():
     return "\n".join(lines + [""])
 
 
-def spare_table(level, spares, untie):
-    columns = ["instance", "cell", "x_um", "y_um", "orient", "tie_nets", "clock"]
+def spare_table(level, spares, untie, unmark=None, drop_column=None):
+    columns = ["instance", "cell", "x_um", "y_um", "orient", "tie_nets", "clock", "signal_nets", "used"]
     if level == "hist_part":
         columns += ["u_part%d_%s" % (part, field) for part in range(len(PART_ORIGINS))
                     for field in ("x_um", "y_um", "orient")]
-    lines = ["# Spare cells of %s, written by scripts/spare_map.py from build/%s/final.def" % (level, level),
-             "# Lower-left corners in um", "\t".join(columns)]
-    for name, cell, x, y, orient, ties, clock in spares:
+    rows = [columns]
+    for name, cell, x, y, orient, ties, clock, signals in spares:
         tied = ",".join("%s=%s" % item for item in sorted(ties.items()) if [name, item[0]] != untie)
         clocked = ",".join("%s=%s" % item for item in sorted(clock.items()) if [name, item[0]] != untie)
-        fields = [name, cell, "%.3f" % x, "%.3f" % y, orient, tied or "-", clocked or "-"]
+        wired = ",".join("%s=%s" % item for item in sorted(signals.items()))
+        used = "yes" if signals and name != unmark else "no"
+        fields = [name, cell, "%.3f" % x, "%.3f" % y, orient, tied or "-", clocked or "-", wired or "-", used]
         if level == "hist_part":
             for origin_x, origin_y in PART_ORIGINS:
                 fields += ["%.3f" % (origin_x + x), "%.3f" % (origin_y + y), orient]
-        lines.append("\t".join(fields))
+        rows.append(fields)
+    if drop_column in columns:
+        index = columns.index(drop_column)
+        rows = [row[:index] + row[index + 1:] for row in rows]
+    lines = ["# Spare cells of %s, written by scripts/spare_map.py from build/%s/final.def" % (level, level),
+             "# Lower-left corners in um"] + ["\t".join(row) for row in rows]
     return "\n".join(lines + [""])
 
 
 def spare_summary():
     cells = sorted({cell for _, cell, *_ in PART_SPARES + TOP_SPARES})
-    rule = "===============  =========  ========"
+    rule = "===============  ==============  ==============  =============  ============="
     lines = ["Spare cell map", "==============", "", "Spare cells", "-----------", "", rule,
-             "cell             hist_part  hist_top", rule]
+             "cell             hist_part used  hist_part left  hist_top used  hist_top left", rule]
+    totals = [0, 0, 0, 0]
     for cell in cells:
-        counts = [sum(1 for spare in spares if spare[1] == cell) for spares in (PART_SPARES, TOP_SPARES)]
-        lines.append("%-15s  %-9d  %d" % (cell, *counts))
-    lines.append("%-15s  %-9d  %d" % ("total", len(PART_SPARES), len(TOP_SPARES)))
+        counts = []
+        for spares in (PART_SPARES, TOP_SPARES):
+            kind = [spare for spare in spares if spare[1] == cell]
+            used = sum(1 for spare in kind if spare[7])
+            counts += [used, len(kind) - used]
+        totals = [total + count for total, count in zip(totals, counts)]
+        lines.append("%-15s  %-14d  %-14d  %-13d  %d" % (cell, *counts))
+    lines.append("%-15s  %-14d  %-14d  %-13d  %d" % ("total", *totals))
     return "\n".join(lines + [rule, ""])
+
+
+def mask_list(extra, digest):
+    """The top's mask list as a metal-only change gives it, with one more mask marked changed."""
+    table, _ = read_layer_table(os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech",
+                                             "sg13g2.lyp"))
+    gds = {entry: "%d/%d" % spec for spec, entry in table.items()}
+    changed = dict(CHANGED_MASKS)
+    if extra:
+        changed[extra] = 2
+    lines = ["# Masks of hist_top that differ, written by scripts/mask_changes.py",
+             "# before build/hist_top/final.gds (sha256 %s)" % ("0" * 64),
+             "# after build/hist_top_metal/final.gds (sha256 %s)" % digest,
+             "kind\tlayer\tgds\tbefore_shapes\tafter_shapes\tchanged\tdiffering_polygons\tdiffering_area_um2"]
+    for kind, layers, purpose in (("mask", MASK_LAYERS, "drawing"), ("pin", PIN_LAYERS, "pin")):
+        for layer in layers:
+            count = changed.get(layer, 0) if kind == "mask" else 0
+            name = layer if kind == "mask" else "%s.%s" % (layer, purpose)
+            lines.append("\t".join([kind, name, gds[(layer, purpose)], "100", "100", "yes" if count else "no",
+                                    str(count), "%.3f" % (0.25 * count)]))
+    return "\n".join(lines + [""])
 
 
 def layouts(folder):
@@ -219,14 +267,14 @@ def layouts(folder):
 def changed_spares(tie_clock, open_pin):
     """The partition's spares with a flop's clock pin moved onto the tie net, or with a pin left open."""
     spares = []
-    for name, cell, x, y, orient, ties, clock in PART_SPARES:
+    for name, cell, x, y, orient, ties, clock, signals in PART_SPARES:
         ties, clock = dict(ties), dict(clock)
         if name == tie_clock:
             clock = {pin: TIE for pin in clock}
         if open_pin and name == open_pin[0]:
             ties.pop(open_pin[1], None)
             clock.pop(open_pin[1], None)
-        spares.append((name, cell, x, y, orient, ties, clock))
+        spares.append((name, cell, x, y, orient, ties, clock, signals))
     return spares
 
 
@@ -241,6 +289,11 @@ def main():
                         help="put this spare flop's clock pin on its tie net in the netlist and the map")
     parser.add_argument("--open", nargs=2, metavar=("INSTANCE", "PIN"),
                         help="leave this pin of a partition spare open in the netlist and the map")
+    parser.add_argument("--mask-change", metavar="LAYER", help="mark this mask changed in the mask list too")
+    parser.add_argument("--drop-column", metavar="COLUMN", help="leave this column out of the top's spare map")
+    parser.add_argument("--unmark", metavar="INSTANCE", help="mark this used top spare as left in the top's spare map")
+    parser.add_argument("--stale-masks", action="store_true",
+                        help="give the mask list another revised layout than the set's")
     args = parser.parse_args()
     os.makedirs(args.folder, exist_ok=True)
 
@@ -264,9 +317,12 @@ def main():
     write(args.folder, "chain_map.rst", chain_map())
     write(args.folder, "hist_top_scan_order.tsv", scan_order())
     write(args.folder, "hist_part_spares.tsv", spare_table("hist_part", part_spares, args.untie or []))
-    write(args.folder, "hist_top_spares.tsv", spare_table("hist_top", TOP_SPARES, []))
+    write(args.folder, "hist_top_spares.tsv", spare_table("hist_top", TOP_SPARES, [], args.unmark, args.drop_column))
     write(args.folder, "spare_map.rst", spare_summary())
     layouts(args.folder)
+    with open(os.path.join(args.folder, "hist_top.gds"), "rb") as file:
+        digest = hashlib.sha256(file.read() + (b"stale" if args.stale_masks else b"")).hexdigest()
+    write(args.folder, "mask_changes.tsv", mask_list(args.mask_change, digest))
 
     if args.drop:
         os.remove(os.path.join(args.folder, args.drop))
