@@ -26,9 +26,9 @@ endef
 .SECONDARY:
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
-.PHONY: FORCE eco-sources eco-route eco eco-cones-case reset-bench reset-bench-case netlist-reset-case synth unit-area floorplan place cts route finish views handoff early bench model check-floorplan equivalence chain-map scan-shift \
+.PHONY: FORCE eco-sources metal-sources metal-patch-case eco-route eco eco-cones-case reset-bench reset-bench-case netlist-reset-case synth unit-area floorplan place cts route finish views handoff early bench model check-floorplan equivalence chain-map scan-shift \
 	scan-shift-case four-state four-state-case netlist-sim netlist-sim-case run-record-case flat-timing flat-timing-case global_route pins picture spine-crossings strict-antenna strict-antenna-case \
-	check-floorplan-case check-spares spares-case signoff ci ci-steps clean
+	check-floorplan-case check-spares spares-case mask-changes-case signoff ci ci-steps clean
 
 # Design files, from each level's design description
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$2))' $1)
@@ -108,8 +108,30 @@ BOXES_hist_top_unpatched := $(BOXES_hist_top)
 BOX_LIBS_hist_top_unpatched := $(BOX_LIBS_hist_top)
 BOX_LEFS_hist_top_unpatched := $(BOX_LEFS_hist_top)
 
+# Release 2.1, a metal-only change of the 2.0 top
+# The RTL and the testbench of 2.1 are 2.0's with the patches in eco/ applied
+# in build/metal. hist_top_metal stands for the top after the change, with its
+# own synthesis of the patched RTL, which only gives the changed cones.
+METAL_DIR := build/metal
+METAL_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+TOP_hist_top_metal := hist_top
+RTL_hist_top_metal := $(patsubst rtl/%,$(METAL_DIR)/rtl/%,$(RTL_hist_top))
+CLOCKS_hist_top_metal := $(CLOCKS_hist_top)
+RESETS_hist_top_metal := $(RESETS_hist_top)
+MODES_hist_top_metal := $(MODES_hist_top)
+SDC_SYNTH_hist_top_metal := $(SDC_SYNTH_hist_top)
+SDC_ALL_hist_top_metal := $(SDC_ALL_hist_top)
+SDC_ENV_hist_top_metal := $(SDC_ENV_hist_top)
+FLOW_LEVEL_hist_top_metal := hist_top
+BOXES_hist_top_metal := $(BOXES_hist_top)
+BOX_LIBS_hist_top_metal := $(BOX_LIBS_hist_top)
+BOX_LEFS_hist_top_metal := $(BOX_LEFS_hist_top)
+FLOW_SHARED_hist_top_metal := $(FLOW_SHARED_hist_top)
+LAST_STEP_hist_top_metal := final
+
 # The top that the own checks and the hand-off take
 CHECK_TOP ?= hist_top
+FINISH_STAMP_hist_top_metal := metal_
 TOP_DIR := build/$(CHECK_TOP)
 # level of the flow settings
 flow_level = $(or $(FLOW_LEVEL_$1),$1)
@@ -255,11 +277,98 @@ $(UNPATCHED_DIR)/sources.stamp: FORCE
 	patch -s -p1 -d $* < $(if $(filter $(ECO_DIR),$*),$(ECO_PATCH),$(UNPATCHED_PATCH))
 	@touch $@
 
+$(METAL_DIR)/sources.stamp: FORCE
+	$(call stamp,$(shell find rtl tb -type f) $(METAL_PATCHES),)
+
+$(METAL_DIR)/sources: $(METAL_DIR)/sources.stamp
+	rm -rf $(METAL_DIR)/rtl $(METAL_DIR)/tb && cp -r rtl tb $(METAL_DIR)/
+	$(foreach patch,$(METAL_PATCHES),patch -s -p1 -d $(METAL_DIR) < $(patch)$(newline))
+	@touch $@
+
+metal-sources: $(METAL_DIR)/sources
+
 eco-sources: $(ECO_DIR)/sources
 
 # Synthesis of the patched RTL, with the top's constraints
 build/hist_top_eco/synth.stamp: FORCE $(ECO_DIR)/sources $(BOX_LIBS_hist_top) $(BOX_LEFS_hist_top)
 	$(call stamp,$(RTL_hist_top_eco) $(SDC_SYNTH_hist_top) constraints/hist_top.sdc tools/synth.tcl $(BOX_LIBS_hist_top) $(BOX_LEFS_hist_top),hist_top)
+
+build/hist_top_metal/synth.stamp: FORCE $(METAL_DIR)/sources $(BOX_LIBS_hist_top) $(BOX_LEFS_hist_top)
+	$(call stamp,$(RTL_hist_top_metal) $(SDC_SYNTH_hist_top) constraints/hist_top.sdc tools/synth.tcl $(BOX_LIBS_hist_top) $(BOX_LEFS_hist_top),hist_top)
+
+# The metal-only patch
+# The patch search compares the 2.0 top's routed netlist with the synthesis of
+# the patched RTL and proves the rectified netlist equal to it. Synthesis then
+# maps the new logic onto the kinds of the spare mix, and the assignment gives
+# every gate a spare of its kind within reach of all its pins. The spare
+# lattice puts a group within 150 um of every cell, but the 2.1 patch needs
+# more of one kind near the register file than the four nearest groups hold,
+# and it avoids the nets on held layers, so the reach allowed is 250 um and
+# sign-off's timing judges the longer wires.
+METAL_PATCH_DIR := build/hist_top_metal
+METAL_LIBS := $(STDCELL_SLOW) $(SRAM_SLOW) $(BOX_LIBS_hist_top)
+SPARE_KINDS := $(shell awk '/^set spare_mix/,/^}/' flow/hist_top.tcl | grep -o 'sg13g2_[a-z0-9_]*' | grep -v '_df' | paste -sd,)
+SPARE_REACH ?= 250
+# Held layers
+# With Metal5 held too, the patch had to avoid every net with a Metal5 wire,
+# grew to 27 spares, and missed setup by 0.36 ns on the register file's
+# crossing paths in three tries. Two nets of the patch, _01280_ and _08176_,
+# now lose 29 um of Metal5 and are routed below it. The TopMetal layers stay
+# held.
+METAL_HELD_LAYERS := TopVia1,TopMetal1,TopVia2,TopMetal2
+METAL_HELD_FROM := TopMetal1
+export METAL_HELD_FROM
+# The TAP runs on a 50 ns clock, so its patch nets leave the near spares to
+# the core_clk ones.
+SPARE_RELAXED := u_tap\.
+
+$(METAL_PATCH_DIR)/patch.stamp: build/hist_top/final.odb $(METAL_PATCH_DIR)/synth.v FORCE
+	$(call stamp,build/hist_top/final.v build/hist_top/final.def $(METAL_PATCH_DIR)/synth.v scripts/metal_patch.py,$(METAL_HELD_LAYERS))
+
+$(METAL_PATCH_DIR)/patch.v $(METAL_PATCH_DIR)/patch.json &: $(METAL_PATCH_DIR)/patch.stamp
+	python3 scripts/metal_patch.py --frozen build/hist_top/final.v --patched $(METAL_PATCH_DIR)/synth.v \
+		--def build/hist_top/final.def --held-layers $(METAL_HELD_LAYERS) $(foreach lib,$(METAL_LIBS),--lib $(lib)) --verilog $(METAL_PATCH_DIR)/patch.v --changes $(METAL_PATCH_DIR)/patch.json \
+		> $(METAL_PATCH_DIR)/metal_patch.log 2>&1 || { tail -20 $(METAL_PATCH_DIR)/metal_patch.log; exit 1; }
+	@grep -v '^  differ' $(METAL_PATCH_DIR)/metal_patch.log | grep -v 'points differ, 0 new' | tail -20
+
+$(METAL_PATCH_DIR)/spare.lib: scripts/spare_liberty.py flow/hist_top.tcl
+	python3 scripts/spare_liberty.py --lib $(STDCELL_SLOW) --cells $(SPARE_KINDS) --output $@
+
+$(METAL_PATCH_DIR)/patch_mapped.v: $(METAL_PATCH_DIR)/patch.v $(METAL_PATCH_DIR)/spare.lib
+	$(call map_spares,$(METAL_PATCH_DIR))
+
+# Spares whose pins the router could not reach past the held wires above them
+# are listed as it finds them, and the assignment runs again without them.
+SPARE_BLOCKED := $(METAL_PATCH_DIR)/spare_blocked.txt
+
+$(SPARE_BLOCKED): $(METAL_PATCH_DIR)/patch.json
+	: > $@
+
+$(METAL_PATCH_DIR)/metal_edits.tcl: $(METAL_PATCH_DIR)/patch_mapped.v $(METAL_PATCH_DIR)/patch.json scripts/spare_assign.py $(SPARE_BLOCKED)
+	python3 scripts/spare_assign.py --mapped $(METAL_PATCH_DIR)/patch_mapped.v --changes $(METAL_PATCH_DIR)/patch.json \
+		--def build/hist_top/final.def --max-distance $(SPARE_REACH) --exclude $(SPARE_BLOCKED) --relaxed '$(SPARE_RELAXED)' \
+		--edits $@ --report $(METAL_PATCH_DIR)/spare_assign.rpt \
+		> $(METAL_PATCH_DIR)/spare_assign.log 2>&1 || { cat $(METAL_PATCH_DIR)/spare_assign.log; exit 1; }
+	@tail -1 $(METAL_PATCH_DIR)/spare_assign.log
+
+# The patch search must fail where the patched netlist changes nothing, and
+# the assignment where a kind runs out within the spare lattice's 150 um.
+METAL_PATCH_CASE := tests/cases/metal_patch
+
+metal-patch-case: build/hist_top/final.odb $(METAL_PATCH_DIR)/patch_mapped.v scripts/metal_patch.py scripts/spare_assign.py
+	@mkdir -p build/metal_patch_case
+	! python3 scripts/metal_patch.py --frozen build/hist_top/final.v --patched build/hist_top/synth.v \
+		$(foreach lib,$(METAL_LIBS),--lib $(lib)) --words 1 --verilog build/metal_patch_case/patch.v \
+		--changes build/metal_patch_case/patch.json > build/metal_patch_case/unchanged.log 2>&1
+	@while read -r line; do grep -qF "$$line" build/metal_patch_case/unchanged.log \
+		|| { echo "unchanged netlist: '$$line' not reported"; exit 1; }; done < $(METAL_PATCH_CASE)/unchanged.expected
+	@echo "unchanged netlist: caught"
+	! python3 scripts/spare_assign.py --mapped $(METAL_PATCH_DIR)/patch_mapped.v --changes $(METAL_PATCH_DIR)/patch.json \
+		--def build/hist_top/final.def --max-distance 150 --edits build/metal_patch_case/edits.tcl \
+		--report build/metal_patch_case/assign.rpt > build/metal_patch_case/reach_150.log 2>&1
+	@while read -r line; do grep -qF "$$line" build/metal_patch_case/reach_150.log \
+		|| { echo "reach 150 um: '$$line' not reported"; exit 1; }; done < $(METAL_PATCH_CASE)/reach_150.expected
+	@echo "kind run out within 150 um: caught"
 
 build/hist_top_unpatched/synth.stamp: FORCE $(UNPATCHED_DIR)/sources $(BOX_LIBS_hist_top) $(BOX_LEFS_hist_top)
 	$(call stamp,$(RTL_hist_top_unpatched) $(SDC_SYNTH_hist_top) constraints/hist_top.sdc tools/synth.tcl $(BOX_LIBS_hist_top) $(BOX_LEFS_hist_top),hist_top)
@@ -318,6 +427,91 @@ eco-cones-case: build/hist_top/synth.v build/hist_top_eco/synth.v scripts/eco_co
 eco-route: build/hist_top_eco/route.odb
 eco: build/hist_top_eco/final.odb
 
+# Metal-only change of the routed top
+# The edit list moves spare cells' pins, and loads onto spares, to other nets.
+# The first step applies it to the 2.0 top's database and takes the wires off
+# every net whose pins changed. The second routes those nets on Metal1 to
+# Metal4 in a scratch session that holds every other net as special wiring,
+# the splice puts their wires into the patched DEF, and the finish writes the
+# layout, netlist and parasitics from that. The released layouts are only
+# read, so they are hashed into the stamps but are no prerequisites, and
+# make never rebuilds them from here. METAL_BUILD, a folder directly under
+# build, and METAL_EDITS may point a test run elsewhere.
+METAL_BUILD ?= build/hist_top_metal
+METAL_START ?= build/hist_top/final.odb
+METAL_EDITS ?= build/hist_top_metal/metal_edits.tcl
+METAL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+.PHONY: metal-eco metal-eco-case metal-route-loop
+
+$(METAL_BUILD)/metal_edit.stamp: $(METAL_EDITS) FORCE
+	$(call stamp,$(METAL_START) $(METAL_EDITS) eco/metal_edit.tcl $(FLOW_SHARED_hist_top),$(THREADS) $(METAL_HELD_FROM))
+
+$(METAL_BUILD)/metal_edit.def: $(METAL_BUILD)/metal_edit.stamp
+	$(call metal_step,$(METAL_BUILD),eco/metal_edit.tcl,metal_edit,METAL_START=$(METAL_START) METAL_EDITS=$(METAL_EDITS))
+
+$(METAL_BUILD)/metal_route.stamp: $(METAL_BUILD)/metal_edit.def FORCE
+	$(call stamp,$< $(METAL_BUILD)/metal_touched.txt eco/metal_route.tcl $(FLOW_SHARED_hist_top) $(PART_LEF),$(THREADS))
+
+$(METAL_BUILD)/metal_route.def: $(METAL_BUILD)/metal_route.stamp
+	$(call metal_step,$(METAL_BUILD),eco/metal_route.tcl,metal_route)
+
+$(METAL_BUILD)/metal_splice.def: $(METAL_BUILD)/metal_route.def scripts/def_splice.py
+	python3 scripts/def_splice.py --patched $(METAL_BUILD)/metal_edit.def --scratch $< \
+		--touched $(METAL_BUILD)/metal_touched.txt $(foreach lef,$(METAL_LEFS),--lef $(lef)) --output $@ \
+		> $(METAL_BUILD)/metal_splice.log 2>&1 || { cat $(METAL_BUILD)/metal_splice.log; exit 1; }
+	@cat $(METAL_BUILD)/metal_splice.log
+
+$(METAL_BUILD)/metal_finish.stamp: $(METAL_BUILD)/metal_splice.def FORCE
+	$(call stamp,$< $(METAL_BUILD)/metal_start.tcl eco/metal_finish.tcl $(FLOW_SHARED_hist_top) $(SDC_ALL_hist_top) \
+		$(PART_LEF) build/hist_part/final.gds,$(THREADS))
+
+$(METAL_BUILD)/final.odb: $(METAL_BUILD)/metal_finish.stamp
+	$(call metal_step,$(METAL_BUILD),eco/metal_finish.tcl,metal_finish)
+
+metal-route-loop: $(SPARE_BLOCKED)
+	@for attempt in 1 2 3 4 5; do \
+		if $(MAKE) --no-print-directory $(METAL_BUILD)/metal_route.def; then exit 0; fi; \
+		python3 scripts/spare_blocked.py --report $(METAL_BUILD)/metal_route_drc.rpt --def build/hist_top/final.def \
+			--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --edits $(METAL_EDITS) > $(METAL_BUILD)/spare_blocked.new || exit 1; \
+		cat $(METAL_BUILD)/spare_blocked.new >> $(SPARE_BLOCKED); echo "blocked spares:"; cat $(METAL_BUILD)/spare_blocked.new; \
+	done; exit 1
+
+metal-eco:
+	$(MAKE) --no-print-directory metal-route-loop
+	$(MAKE) --no-print-directory $(METAL_BUILD)/final.odb
+
+# The views step reads a routed database and its extraction by corner under
+# the route step's names.
+$(METAL_BUILD)/route.odb: $(METAL_BUILD)/final.odb
+	cp $(METAL_BUILD)/final.spef $(METAL_BUILD)/route.spef
+	$(foreach corner,slow fast,cp $(METAL_BUILD)/final_$(corner).spef $(METAL_BUILD)/route_$(corner).spef$(newline))
+	cp $< $@
+
+# The edit step must refuse an edit on a net with Metal5 wiring, and the
+# splice a net that the router took up to Metal5.
+METAL_CASE := tests/cases/metal_eco
+METAL_CASE_DIR ?= build/metal_eco_case
+
+metal-eco-case: eco/metal_edit.tcl scripts/def_splice.py
+	@rm -rf $(METAL_CASE_DIR) && mkdir -p $(METAL_CASE_DIR)/held_layer $(METAL_CASE_DIR)/routed_above
+	! ( $(call metal_step,$(METAL_CASE_DIR)/held_layer,eco/metal_edit.tcl,metal_edit,METAL_START=$(METAL_START) \
+		METAL_EDITS=$(METAL_CASE)/held_layer.tcl) ) > $(METAL_CASE_DIR)/held_layer/make.log 2>&1
+	@while read -r line; do grep -qF "$$line" $(METAL_CASE_DIR)/held_layer/metal_edit.log \
+		|| { echo "held layer: '$$line' not reported"; exit 1; }; done < $(METAL_CASE)/held_layer.expected
+	@echo "edit on a net with Metal5 wiring: caught"
+	$(call metal_step,$(METAL_CASE_DIR)/routed_above,eco/metal_edit.tcl,metal_edit,METAL_START=$(METAL_START) \
+		METAL_EDITS=$(METAL_CASE)/two_gates.tcl)
+	sed -f $(METAL_CASE)/routed_above.sed $(METAL_CASE_DIR)/routed_above/metal_edit.def > $(METAL_CASE_DIR)/routed_above/metal_route.def
+	echo eco_test_0 > $(METAL_CASE_DIR)/routed_above/touched.txt
+	! python3 scripts/def_splice.py --patched $(METAL_CASE_DIR)/routed_above/metal_edit.def \
+		--scratch $(METAL_CASE_DIR)/routed_above/metal_route.def --touched $(METAL_CASE_DIR)/routed_above/touched.txt \
+		$(foreach lef,$(METAL_LEFS),--lef $(lef)) --output $(METAL_CASE_DIR)/routed_above/metal_splice.def \
+		> $(METAL_CASE_DIR)/routed_above/splice.log 2>&1
+	@while read -r line; do grep -qF "$$line" $(METAL_CASE_DIR)/routed_above/splice.log \
+		|| { echo "routed above Metal4: '$$line' not reported"; exit 1; }; done < $(METAL_CASE)/routed_above.expected
+	@echo "touched net routed on Metal5: caught"
+
 # Reset-order runs of the testbench
 # The sign-off bench list predates them, so they run here. The first of them
 # must fail on the RTL without release 1.2's reset clear, whose view handshake
@@ -368,15 +562,17 @@ $(TOP_VIEW_FILES) &: $(TOP_DIR)/views.stamp
 	$(foreach corner,$(VIEW_CORNERS),$(call top_step,views,views_$(corner),VIEW=$(corner) SDC_VIEWS=constraints/hist_top_views.sdc)$(newline))
 
 # The set also carries the partition's layout and abstract, which the top's GDS
-# and LVS refer to, and the scan chain map with its cell order, written from the
-# final layouts. The check must pass before the set counts as written.
+# and LVS refer to, the scan chain map with its cell order, written from the
+# final layouts, and the list of masks that differ from the released 2.0 top.
+# The check must pass before the set counts as written.
 HANDOFF_ORDER := hist_top_scan_order.tsv
+MASK_BASE ?= build/hist_top/final.gds
 
 HANDOFF_BUILD_hist_part := build/hist_part
 HANDOFF_BUILD_hist_top := $(TOP_DIR)
 
 handoff: $(TOP_DIR)/final.odb build/hist_part/final.odb $(PART_LEF) $(TOP_VIEW_FILES) $(CHAIN_MAP_DIR)/chain_map.rst \
-		$(CHAIN_MAP_DIR)/$(HANDOFF_ORDER) scripts/check_handoff.py scripts/spare_map.py
+		$(CHAIN_MAP_DIR)/$(HANDOFF_ORDER) scripts/check_handoff.py scripts/spare_map.py scripts/mask_changes.py
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	$(foreach level,$(LEVELS),cp $(HANDOFF_BUILD_$(level))/final.gds $(HANDOFF_DIR)/$(level).gds$(newline))
 	cp $(PART_LEF) $(TOP_VIEW_FILES) $(HANDOFF_DIR)/
@@ -384,25 +580,52 @@ handoff: $(TOP_DIR)/final.odb build/hist_part/final.odb $(PART_LEF) $(TOP_VIEW_F
 	$(foreach level,$(LEVELS),$(foreach corner,slow fast,cp $(HANDOFF_BUILD_$(level))/final_$(corner).spef $(HANDOFF_DIR)/$(level)_$(corner).spef$(newline)))
 	cp $(CHAIN_MAP_DIR)/chain_map.rst $(CHAIN_MAP_DIR)/$(HANDOFF_ORDER) $(HANDOFF_DIR)/
 	python3 scripts/spare_map.py --part-def build/hist_part/final.def --top-def $(TOP_DIR)/final.def --output-dir $(HANDOFF_DIR)
+	$(PYTHON_EXE) scripts/mask_changes.py $(MASK_BASE) $(TOP_DIR)/final.gds --top hist_top --threads $(THREADS) \
+		--output $(HANDOFF_DIR)/mask_changes.tsv
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
 	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_DIR) --doc-chain-map doc/chain_map.rst
 	@echo "hand-off set in $(HANDOFF_DIR)"
 
-# The check must fail on a small set with one file missing, and on one with a
-# pin renamed in the top's abstract.
+# The check must fail on small sets with one fault each: a file missing, a pin
+# renamed, spare maps that disagree with the netlist, a mask list with Metal5
+# changed and a spare map without its used column.
 HANDOFF_CASE := tests/cases/handoff
+HANDOFF_CASES := missing_file renamed_pin untied_spare tied_clock open_input metal5_changed no_used_column unmarked_use \
+	stale_masks
 
 handoff-case: scripts/check_handoff.py $(HANDOFF_CASE)/make_set.py
 	@rm -rf build/handoff_case && mkdir -p build/handoff_case
 	$(PYTHON_EXE) $(HANDOFF_CASE)/make_set.py build/handoff_case/good
 	$(PYTHON_EXE) scripts/check_handoff.py build/handoff_case/good > build/handoff_case/good.log 2>&1 \
 		|| { cat build/handoff_case/good.log; exit 1; }
-	@for case in missing_file renamed_pin untied_spare tied_clock open_input; do \
+	@for case in $(HANDOFF_CASES); do \
 		$(PYTHON_EXE) $(HANDOFF_CASE)/make_set.py build/handoff_case/$$case $$(cat $(HANDOFF_CASE)/$$case.args) || exit 1; \
 		if $(PYTHON_EXE) scripts/check_handoff.py build/handoff_case/$$case > build/handoff_case/$$case.log 2>&1; then \
 			echo "$$case: passed"; exit 1; fi; \
 		while read -r line; do grep -qF "$$line" build/handoff_case/$$case.log \
 			|| { echo "$$case: '$$line' not reported"; exit 1; }; done < $(HANDOFF_CASE)/$$case.expected; \
+		echo "$$case: caught"; done
+
+# The mask list must show exactly the changed masks of small GDS pairs, a moved
+# cell instance among them, and must stop on an unknown layer and a cut file.
+MASK_CASE := tests/cases/mask_changes
+
+mask-changes-case: scripts/mask_changes.py $(MASK_CASE)/make_cases.py
+	@rm -rf build/mask_changes_case && mkdir -p build/mask_changes_case
+	$(PYTHON_EXE) $(MASK_CASE)/make_cases.py build/mask_changes_case
+	@for case in unchanged metal_edit moved_instance new_layer; do \
+		$(PYTHON_EXE) scripts/mask_changes.py build/mask_changes_case/base.gds build/mask_changes_case/$$case.gds \
+			--threads $(THREADS) --output build/mask_changes_case/$$case.tsv > build/mask_changes_case/$$case.log 2>&1 \
+			|| { cat build/mask_changes_case/$$case.log; exit 1; }; \
+		grep '^mask changes: changed' build/mask_changes_case/$$case.log | diff - $(MASK_CASE)/$$case.expected \
+			|| { echo "$$case: other layers reported"; exit 1; }; \
+		echo "$$case: as expected"; done
+	@for case in unknown_layer truncated; do \
+		if $(PYTHON_EXE) scripts/mask_changes.py build/mask_changes_case/base.gds build/mask_changes_case/$$case.gds \
+			--output build/mask_changes_case/$$case.tsv > build/mask_changes_case/$$case.log 2>&1; then \
+			echo "$$case: passed"; exit 1; fi; \
+		while read -r line; do grep -qF "$$line" build/mask_changes_case/$$case.log \
+			|| { echo "$$case: '$$line' not reported"; exit 1; }; done < $(MASK_CASE)/$$case.expected; \
 		echo "$$case: caught"; done
 
 # Constraints and taps on the placed layout
@@ -432,11 +655,14 @@ spine-crossings: build/hist_top/$(CROSSINGS_STEP).odb scripts/spine_crossings.tc
 
 # Floorplan and scan targets
 # The top's chains are traced through the partition's layout.
+# The metal-only top is judged with the top's settings, against the start of
+# the 2.0 top.
 PART_DEF_hist_top := build/hist_part/$(LAST_STEP_hist_part).def
+PART_DEF_hist_top_metal := $(PART_DEF_hist_top)
 
 check-floorplan: build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).odb
-	python3 scripts/check_floorplan.py --level $(LEVEL) --def build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).def \
-		--start build/$(LEVEL)/scan_swap.def $(if $(PART_DEF_$(LEVEL)),--part-def $(PART_DEF_$(LEVEL)))
+	python3 scripts/check_floorplan.py --level $(call flow_level,$(LEVEL)) --def build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).def \
+		--start build/$(call flow_level,$(LEVEL))/scan_swap.def $(if $(PART_DEF_$(LEVEL)),--part-def $(PART_DEF_$(LEVEL)))
 
 # The grid rule must fail on the spine's west strip as release 1.2 built it,
 # and pass once its rails are carried to the outer straps. It must also fail
@@ -461,12 +687,14 @@ check-floorplan-case: $(PART_LEF)
 # Spare cells of a level: the count by kind, the area and the distance from
 # every logic cell to the nearest group
 check-spares: build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).odb scripts/check_spares.py
-	python3 scripts/check_spares.py --level $(LEVEL) --def build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).def
+	python3 scripts/check_spares.py --level $(call flow_level,$(LEVEL)) --def build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).def \
+		$(if $(FLOW_LEVEL_$(LEVEL)),--start build/$(FLOW_LEVEL_$(LEVEL))/final.def)
 
 # The check must fail where a group is missing and where a spare input is open.
 SPARES_CASE := tests/cases/spares
 
-SPARES_CASES := missing_group open_input crowded_tie scan_flop driven_output low_share unclocked_flop
+SPARES_CASES := missing_group open_input crowded_tie scan_flop driven_output low_share unclocked_flop dangling_output \
+	half_freed moved_spare all_used
 
 spares-case: scripts/check_spares.py $(SPARES_CASE)/make_cases.py $(SPARES_CASE)/settings.tcl
 	@rm -rf build/spares_case && mkdir -p build/spares_case
@@ -475,6 +703,7 @@ spares-case: scripts/check_spares.py $(SPARES_CASE)/make_cases.py $(SPARES_CASE)
 		> build/spares_case/good.log 2>&1 || { cat build/spares_case/good.log; exit 1; }
 	@for case in $(SPARES_CASES); do \
 		if python3 scripts/check_spares.py --level hist_part --def build/spares_case/$$case.def \
+			$$(test $$case != moved_spare || echo --start build/spares_case/good.def) \
 			--settings $(SPARES_CASE)/settings.tcl > build/spares_case/$$case.log 2>&1; then \
 			echo "$$case: passed"; exit 1; fi; \
 		while read -r line; do grep -qxF "$$line" build/spares_case/$$case.log \
@@ -487,10 +716,13 @@ spares-case: scripts/check_spares.py $(SPARES_CASE)/make_cases.py $(SPARES_CASE)
 # after the chain's length, which it takes from the map.
 SCAN_CHAINS_hist_part := 6
 SCAN_CHAINS_hist_top := 24
+SCAN_CHAINS_hist_top_metal := 24
 SCAN_LEVELS_hist_part := hist_part
 SCAN_LEVELS_hist_top := hist_part hist_top
 SCAN_DEFS_hist_part := --part-def build/hist_part/$(LAST_STEP_hist_part).def
 SCAN_DEFS_hist_top := $(SCAN_DEFS_hist_part) --top-def build/hist_top/$(LAST_STEP_hist_top).def
+SCAN_LEVELS_hist_top_metal := hist_part hist_top_metal
+SCAN_DEFS_hist_top_metal := $(SCAN_DEFS_hist_part) --top-def build/hist_top_metal/final.def
 SCAN_CASE := tests/cases/scan_shift/swapped_links
 
 $(CHAIN_MAP_DIR)/%.lengths $(CHAIN_MAP_DIR)/%.order: $$(foreach level,$$(SCAN_LEVELS_$$*),build/$$(level)/$$(LAST_STEP_$$(level)).odb) \
@@ -691,7 +923,7 @@ endef
 
 build/netlist_sim/inputs.stamp: $(NETLIST_DEPS) FORCE
 	@test "$$(sha256sum < $(NETLIST_BUILD)/hist_part/final.gds | cut -d' ' -f1)" \
-		= "$$(awk '$$2 == "build/hist_part/final.gds" {print $$1}' $(NETLIST_BUILD)/$(CHECK_TOP)/finish.stamp)" \
+		= "$$(awk '$$2 == "build/hist_part/final.gds" {print $$1}' $(NETLIST_BUILD)/$(CHECK_TOP)/$(FINISH_STAMP_$(CHECK_TOP))finish.stamp)" \
 		|| { echo "$(NETLIST_BUILD): the top was finished with another partition layout"; exit 1; }
 	$(call stamp,$(NETLIST_FILES) $(NETLIST_BENCH),$(NETLIST_BUILD) $(CHECK_TOP))
 
@@ -785,9 +1017,10 @@ flat-timing-case: build/flat_timing/hist_part_estimate.spef build/flat_timing/hi
 # The two levels run side by side where they don't depend on each other.
 CI_STEPS := $(foreach level,$(LEVELS),bench-$(level) synth-$(level) floorplan-$(level) place-$(level) \
 	finish-$(level) early-$(level) check-floorplan-$(level) check-spares-$(level) equivalence-$(level) scan-shift-$(level)) \
-	views-hist_part scan-shift-case four-state four-state-case run-record-case strict-antenna-case handoff-case \
+	views-hist_part scan-shift-case four-state four-state-case run-record-case strict-antenna-case handoff-case mask-changes-case \
 	check-floorplan-case spares-case eco-sources eco equivalence-hist_top_eco reset-bench netlist-reset-case \
-	netlist-sim netlist-sim-random netlist-sim-case flat-timing-case
+	netlist-sim netlist-sim-random netlist-sim-case flat-timing-case \
+	bench-hist_top_metal metal-bench metal-eco metal-cases equivalence-hist_top_metal metal-netlist-bench
 
 define ci_step
 @mkdir -p build/ci
@@ -852,6 +1085,9 @@ ci-strict-antenna-case:
 ci-handoff-case:
 	$(call ci_step,handoff-case,$(MAKE) --no-print-directory handoff-case)
 
+ci-mask-changes-case:
+	$(call ci_step,mask-changes-case,$(MAKE) --no-print-directory mask-changes-case)
+
 ci-check-floorplan-case: ci-views-hist_part
 	$(call ci_step,check-floorplan-case,$(MAKE) --no-print-directory check-floorplan-case)
 
@@ -865,6 +1101,30 @@ ci-eco-sources:
 
 ci-eco: ci-finish-hist_top ci-eco-sources
 	$(call ci_step,eco,$(MAKE) --no-print-directory eco eco-cones-case)
+
+# Release 2.1: the patched bench on the patched RTL, and on the 2.0 top where
+# it must fail; the metal-only change through routing, its bad cases, its
+# equivalence with the patched RTL and the patched bench on its netlist
+CONFIG_hist_top_metal := signoff/hist_top_metal.toml
+
+ci-bench-hist_top_metal:
+	$(call ci_step,bench-hist_top_metal,$(MAKE) --no-print-directory metal-sources \
+		&& $(SIGNOFF) run $(CONFIG_hist_top_metal) --only design$(comma)bench -j $(THREADS) --out build/signoff_ci/hist_top_metal)
+
+ci-metal-bench: ci-finish-hist_top ci-finish-hist_part
+	$(call ci_step,metal-bench,$(MAKE) --no-print-directory metal-bench metal-bench-case)
+
+ci-metal-eco: ci-finish-hist_top ci-views-hist_part
+	$(call ci_step,metal-eco,$(MAKE) --no-print-directory metal-eco)
+
+ci-metal-cases: ci-metal-eco
+	$(call ci_step,metal-cases,$(MAKE) --no-print-directory metal-patch-case metal-eco-case)
+
+ci-equivalence-hist_top_metal: ci-metal-eco
+	$(call ci_step,equivalence-hist_top_metal,$(MAKE) --no-print-directory LEVEL=hist_top_metal equivalence)
+
+ci-metal-netlist-bench: ci-metal-eco ci-metal-bench
+	$(call ci_step,metal-netlist-bench,$(MAKE) --no-print-directory METAL_BENCH_TOP=build/hist_top_metal/final.v metal-bench-case)
 
 ci-equivalence-hist_top_eco: ci-eco
 	$(call ci_step,equivalence-hist_top_eco,$(MAKE) --no-print-directory LEVEL=hist_top_eco equivalence)
@@ -896,3 +1156,5 @@ ci-synth-hist_top: ci-views-hist_part
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/ci build/model build/signoff_ci build/signoff_early build/signoff_bench build/chain_map build/handoff build/handoff_case build/scan_shift build/four_state build/netlist_sim build/flat_timing
+
+include tests/metal_bench/metal_bench.mk
