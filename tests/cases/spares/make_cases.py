@@ -27,7 +27,7 @@ CELLS = {
 LOGIC = ["sg13g2_nand2_1", "sg13g2_dfrbpq_1", "sg13g2_a21oi_1", "sg13g2_buf_2", "sg13g2_xor2_1"]
 LOGIC_STEP = 18.0
 VARIANTS = ("good", "missing_group", "open_input", "crowded_tie", "scan_flop", "driven_output", "low_share",
-            "unclocked_flop")
+            "unclocked_flop", "dangling_output", "half_freed", "moved_spare", "all_used")
 CLOCK_PINS = {"sg13g2_dfrbpq_1": "CLK", "sg13g2_sdfrbpq_1": "CLK"}
 
 
@@ -82,7 +82,9 @@ def build(variant):
         cursor = [start, start]
         for name, master in members:
             lane = 0 if cursor[0] <= cursor[1] else 1
-            components.append((name, master, cursor[lane], row + lane))
+            # The moved variant is checked against the good case's places.
+            shift = 2 * SITE[0] if variant == "moved_spare" and name == "spare_r00c01_mux2_1_0" else 0.0
+            components.append((name, master, cursor[lane] + shift, row + lane))
             cursor[lane] = snap(cursor[lane] + CELLS[master][0])
         zones.append((row, start, max(cursor)))
         for number in range(ties):
@@ -121,6 +123,26 @@ def build(variant):
         nets["spare_r00c01_tie_0"].append(moved)
     if variant == "driven_output":
         nets["n_0"].append(("spare_r00c02_inv_1_0", "Y"))
+    if variant == "dangling_output":
+        nets["n_stub"] = [("spare_r00c02_inv_1_1", "Y")]
+
+    # A used spare that drives a load from one signal input and one tied input
+    if variant == "half_freed":
+        spare = "spare_r00c01_nand2_1_0"
+        for connections in nets.values():
+            if (spare, "B") in connections:
+                connections.remove((spare, "B"))
+        nets["n_5"].append((spare, "B"))
+        load = nets["n_7"].pop()
+        nets["n_change"] = [(spare, "Y"), load]
+
+    # Every spare but the tie cells drives a logic input, its inputs left tied.
+    if variant == "all_used":
+        spares = [(name, master) for name, master, _, _ in components
+                  if name.startswith("spare_") and master != tie]
+        for number, (name, master) in enumerate(spares):
+            load = nets["n_%d" % number].pop()
+            nets["n_use_%d" % number] = [(name, CELLS[master][2][0]), load]
     return components, nets
 
 
