@@ -34,3 +34,21 @@ hist_top,setup_slack_ns,0.970189
 hist_top,synth_cells,12125
 hist_top,timed_endpoints,45708
 hist_top,wire_length_um,2.13824e+06
+hist_top_metal,bench_bank_updates_per_cycle,1
+hist_top_metal,bench_bist_cycles,10314
+hist_top_metal,bench_readout_cycles,4096
+hist_top_metal,bench_workload_end_ns,25467
+hist_top_metal,bench_workload_start_ns,16501
+hist_top_metal,cell_area_um2,367948
+hist_top_metal,core_area_um2,940792
+hist_top_metal,die_area_um2,6.9217e+06
+hist_top_metal,excepted_endpoints,9412
+hist_top_metal,exceptions,17
+hist_top_metal,hold_slack_ns,0.059277
+hist_top_metal,max_delays_ns,27.8125
+hist_top_metal,period_ns,7.8125
+hist_top_metal,power_mw,157.401
+hist_top_metal,setup_slack_ns,0.967773
+hist_top_metal,synth_cells,12157
+hist_top_metal,timed_endpoints,45713
+hist_top_metal,wire_length_um,2.14366e+06
