@@ -41,6 +41,7 @@ RTL_hist_part := $(call design_list,$(DESIGN_hist_part),["files"])
 RTL_hist_top := $(call design_list,$(DESIGN_hist_top),["files"])
 CONFIG_hist_part := signoff/hist_part.toml
 CONFIG_hist_top := signoff/hist_top.toml
+CONFIG_hist_top_metal := signoff/hist_top_metal.toml
 CLOCKS_hist_part := core_clk
 CLOCKS_hist_top := core_clk apb_pclk tap_tck
 RESETS_hist_part := core_rst_n
@@ -798,21 +799,28 @@ SIGNOFF_RECORD ?=
 # SIGNOFF_RELEASE=--release adds the release bars, under which nothing may be open.
 SIGNOFF_RELEASE ?=
 
+# Release 2.1: the 2.0 partition and top are rebuilt from the locked scripts,
+# the metal-only change is made on the top, and the partition and the changed
+# top are signed off. The own checks take the changed top, and run ahead of
+# its sign-off, whose verdict ends the run.
 signoff:
 	$(MAKE) LEVEL=hist_part finish views
 	$(MAKE) LEVEL=hist_top finish
+	$(MAKE) metal-eco
 	$(SIGNOFF) run $(CONFIG_hist_part) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff/hist_part
-	$(SIGNOFF) run $(CONFIG_hist_top) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff/hist_top
 	$(MAKE) LEVEL=hist_part check-floorplan check-spares scan-shift
-	$(MAKE) LEVEL=hist_top check-floorplan check-spares scan-shift
-	$(MAKE) four-state four-state-case
-	$(MAKE) FOUR_STATE=netlist four-state
-	$(MAKE) netlist-sim netlist-sim-case netlist-reset-case
-	$(MAKE) NETLIST_START=random netlist-sim
+	$(MAKE) LEVEL=hist_top_metal check-floorplan check-spares scan-shift
+	$(MAKE) metal-bench metal-bench-case metal-patch-case metal-eco-case
+	$(MAKE) METAL_BENCH_TOP=build/hist_top_metal/final.v metal-bench-case
+	$(MAKE) CHECK_TOP=hist_top_metal four-state four-state-case
+	$(MAKE) CHECK_TOP=hist_top_metal FOUR_STATE=netlist four-state
+	$(MAKE) CHECK_TOP=hist_top_metal netlist-sim netlist-sim-case netlist-reset-case
+	$(MAKE) CHECK_TOP=hist_top_metal NETLIST_START=random netlist-sim
 	$(MAKE) reset-bench reset-bench-case
-	$(MAKE) flat-timing
-	$(MAKE) strict-antenna
-	$(MAKE) handoff
+	$(MAKE) CHECK_TOP=hist_top_metal flat-timing
+	$(MAKE) CHECK_TOP=hist_top_metal strict-antenna
+	$(MAKE) CHECK_TOP=hist_top_metal handoff
+	$(SIGNOFF) run $(CONFIG_hist_top_metal) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff/hist_top_metal
 
 # Testbench on the RTL
 bench:
@@ -907,8 +915,16 @@ NETLIST_SIM_TIMEOUT ?= 3600
 NETLIST_FILES := $(NETLIST_BUILD)/hist_part/$(LAST_STEP_hist_part).v $(NETLIST_BUILD)/$(CHECK_TOP)/final.v
 NETLIST_DEPS := $(NETLIST_BUILD)/hist_part/$(LAST_STEP_hist_part).odb $(NETLIST_BUILD)/$(CHECK_TOP)/final.odb
 # The bench holds its resets for the specification's 4 core cycles.
-NETLIST_FILELIST := tests/netlist_sim/files.f
-NETLIST_BENCH := $(NETLIST_FILELIST) tests/netlist_sim/netlist_tb.sv tb/hist_ref_pkg.sv $(wildcard tb/models/*.sv)
+# The 2.1 top answers its own IDCODE, which the patched reference package
+# gives.
+NETLIST_TB_hist_top_metal := $(METAL_DIR)/tb
+NETLIST_TB := $(or $(NETLIST_TB_$(CHECK_TOP)),tb)
+NETLIST_FILELIST := $(if $(NETLIST_TB_$(CHECK_TOP)),build/netlist_sim/files_$(CHECK_TOP).f,tests/netlist_sim/files.f)
+NETLIST_BENCH := $(NETLIST_FILELIST) tests/netlist_sim/netlist_tb.sv $(NETLIST_TB)/hist_ref_pkg.sv $(wildcard tb/models/*.sv)
+
+build/netlist_sim/files_%.f: tests/netlist_sim/files.f $(METAL_DIR)/sources
+	@mkdir -p $(@D)
+	sed 's|^tb/hist_ref_pkg.sv$$|$(NETLIST_TB_$*)/hist_ref_pkg.sv|' $< > $@
 NETLIST_CASE := tests/cases/netlist_sim/planted_faults
 # The SRAM models plant their faults only in a run that names the bist_tap test.
 NETLIST_ARGS_bist_faults := +test=bist_tap
@@ -921,7 +937,7 @@ timeout $(NETLIST_SIM_TIMEOUT) $(SIMULATE_NETLIST) -f $(NETLIST_FILELIST) $(NETL
 	+run=$1 $(NETLIST_ARGS_$2) $4 > $3 2>&1
 endef
 
-build/netlist_sim/inputs.stamp: $(NETLIST_DEPS) FORCE
+build/netlist_sim/inputs.stamp: $(NETLIST_DEPS) $(NETLIST_FILELIST) FORCE
 	@test "$$(sha256sum < $(NETLIST_BUILD)/hist_part/final.gds | cut -d' ' -f1)" \
 		= "$$(awk '$$2 == "build/hist_part/final.gds" {print $$1}' $(NETLIST_BUILD)/$(CHECK_TOP)/$(FINISH_STAMP_$(CHECK_TOP))finish.stamp)" \
 		|| { echo "$(NETLIST_BUILD): the top was finished with another partition layout"; exit 1; }
@@ -953,7 +969,7 @@ NETLIST_RESET_CASE := tests/cases/reset_clear/netlist_tap
 
 netlist-reset-case: build/hist_part/$(LAST_STEP_hist_part).odb build/hist_top_unpatched/synth.v
 	@mkdir -p build/netlist_sim/case
-	! timeout $(NETLIST_SIM_TIMEOUT) $(SIMULATE_NETLIST) -f $(NETLIST_FILELIST) build/hist_part/$(LAST_STEP_hist_part).v \
+	! timeout $(NETLIST_SIM_TIMEOUT) $(SIMULATE_NETLIST) -f tests/netlist_sim/files.f build/hist_part/$(LAST_STEP_hist_part).v \
 		build/hist_top_unpatched/synth.v --top netlist_tb $$(cat $(NETLIST_RESET_CASE).args) > build/netlist_sim/case/unpatched_top_reset.log 2>&1
 	@while read -r line; do grep -qF "$$line" build/netlist_sim/case/unpatched_top_reset.log \
 		|| { echo "unpatched top: '$$line' not reported"; exit 1; }; done < $(NETLIST_RESET_CASE).expected
@@ -1105,8 +1121,6 @@ ci-eco: ci-finish-hist_top ci-eco-sources
 # Release 2.1: the patched bench on the patched RTL, and on the 2.0 top where
 # it must fail; the metal-only change through routing, its bad cases, its
 # equivalence with the patched RTL and the patched bench on its netlist
-CONFIG_hist_top_metal := signoff/hist_top_metal.toml
-
 ci-bench-hist_top_metal:
 	$(call ci_step,bench-hist_top_metal,$(MAKE) --no-print-directory metal-sources \
 		&& $(SIGNOFF) run $(CONFIG_hist_top_metal) --only design$(comma)bench -j $(THREADS) --out build/signoff_ci/hist_top_metal)

@@ -818,3 +818,191 @@ We worked these cases through the layouts.
   net stays inside its group.
 * Area. The partition's 40 groups take 7,838.21 um2, 1.541% of its other
   cells, and the top's 30 take 1.624%, both within 1% to 2%.
+
+Settings refusal and the metal-only change
+------------------------------------------
+
+Release 2.1 refuses a settings write while a step runs or reads out, and
+makes the change on the routed 2.0 top with its spare cells, wired on Metal1
+to Metal4. The change and its mapping (the patch search, the spare assignment,
+and the edit and route of the touched nets) went to the same review, from the
+requirements, the interface text and the scripts, with the 2.0 top's layout
+and the first metal-only layout built from them. Cell delays come from the
+kit's slow Liberty, and wires take the platform's 0.173 fF/um and 2.07 ohm/um,
+with the capacitance scaled by 1.12 for the slow corner as the flow does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - u1
+     - RUN is 1 and READY is 0, so the next step waits for ARM_SETTLE.
+       Software reads RUNNING 0 and writes STEP_SHOTS = 3 over 1, and READY
+       rises while the write is in the APB crossing. Served in the cycle C
+       in which the step starts, the write is taken, since the state is
+       still idle, and at the edge that ends C ``shots_q`` takes 3 while the
+       sequencer loads its count from the old 1. The step fires one shot,
+       STEP_SHOTS reads 3 and the next step fires three. Served in C + 1 the
+       same write ends with PSLVERR. SHOT_PERIOD, MATCH, RANGE_OFFSET and
+       CHAN_MASK taken in C are in force for the whole step, because the
+       period is loaded with the first code entry and the settings bus and
+       ``tdc_mask`` follow within two cycles, before the first window.
+     - minor, no RTL fix
+     - None. Either outcome is defined, and only a host that writes a
+       setting with RUN at 1 can meet it, against the interface's rule to
+       write settings first. The interface's table states the STEP_SHOTS
+       case. Its "from the run's next step" should read "from the next
+       step", since clearing RUN in that step makes the next step the first
+       of a new run.
+     - ``test=settings_refuse``: RUN set while READY is 0 and STEP_SHOTS
+       served a cycle before, in and a cycle after the start cycle (taken
+       with 3 shots, taken with 1 shot then 3 in the next step, refused with
+       STATUS[11]); the last fails on the 2.0 netlist
+       (``metal-bench-case``)
+   * - u2
+     - None found. The last beat transfers at the edge that ends cycle L,
+       and ``ro_done`` is high in L + 1 with the state still READOUT, so a
+       write served in L + 1 is refused. One served in L + 2 is taken with
+       RUN at 0 and refused with RUN at 1, where the state is WAIT or LOAD.
+       A clearing write of bit 11 and a refusal both need the one access
+       being served, so they never meet, and the set term wins anyway. A
+       refused MATCH leaves ``reg_wr_q`` at its default 0 and ``reg_addr_q``
+       and ``reg_wdata_q`` as they were. The write enable that the patch
+       gates or replaces (``_02366_``, 8 loads) also serves CTRL and
+       CODE_INDEX, whose addresses hold the refusal term at 0.
+     - none
+     - None needed.
+     - ``test=settings_refuse`` (the readout-end trial at L + 1 and L + 2,
+       clearing writes just before and after a refusal, MATCH and
+       RANGE_OFFSET read back and photons binned with the held values,
+       CODE_INDEX written and RUN cleared in a step); the proof in
+       ``scripts/metal_patch.py`` at ``reg_wr_q``, ``reg_addr_q``,
+       ``reg_wdata_q``, ``run_q`` and ``index_q``
+   * - u3
+     - None found. A MATCH write is refused in cycle S, so ``csr_error_q``
+       and SETTINGS_REFUSED are 1 from the edge that ends S, and the
+       acknowledge level rises at the end of S + 1. A core reset seen at an
+       edge up to the end of S + 1 leaves no trace of the write and drops
+       ``core_up`` before the acknowledge leaves, and pclk answers PSLVERR
+       on the lost core. One seen at the end of S + 2 cuts the acknowledge
+       after one core cycle, which pclk may or may not sample, and both
+       answers are PSLVERR, since the held response is an error. The host
+       always sees PSLVERR, and the bit reads 0 after the reset, as the
+       interface's core reset table gives.
+     - none
+     - None needed.
+     - ``test=settings_refuse``: a core reset 0 to 3 cycles after the serve
+       of a refused MATCH write gives PSLVERR, SETTINGS_REFUSED 0 and MATCH
+       at 0x362 each time. At the pins this cannot tell a refusal from the
+       reset's own PSLVERR, since both clear the bit; the 2.0 netlist takes
+       the write at 1 to 3 cycles and fails.
+   * - u4
+     - A spare at the 150 um reach can lie 212 um away along the wires,
+       41 fF plus a 2.8 fF pin. With a 0.15 ns input slew an inv_1, and2_1
+       and a21oi_1 then take 0.29, 0.36 and 0.52 ns, against 0.08, 0.17 and
+       0.14 ns beside their load, and pass on slews of 0.29 to 0.58 ns. The
+       wire's own RC adds about 0.01 ns. Timed on the 2.0 netlist with its
+       slow parasitics, the settings registers keep +2.23 ns from
+       ``hold_addr_q`` (``mask_q[17]``) and +2.51 ns on core_clk, and
+       ``reg_wr_q`` +3.65 ns. The refusal puts four or five spares in series
+       between the address decode and the write enable, so hops at the
+       reach can add 2.5 to 3 ns, while the first mapping's placement at
+       175 um adds about 1 ns. Within 150 um no placement exists, because
+       the four groups in reach of the register file hold one and2_1 and one
+       or2_1 each. The first metal-only layout, with hops up to 237.5 um
+       over five groups, gets the enable at 5.20 ns where 2.0 got it at
+       2.92 ns. It misses setup at 13 endpoints (``reg_wr_q[3]`` -0.63 ns,
+       ``mask_q[17]`` -0.21 ns, TNS -2.61 ns), 1.60 ns below the top's
+       +0.970 ns, and one hop is routed 275 um for cells 166 um apart.
+     - serious
+     - Bound paths, not hops. Map the patch with the kinds of the two groups
+       beside the register file (``r06c00`` and ``r07c00``, 70 to 115 um
+       away) as its limits, keep each chain inside them, use a group's
+       buf_2 where a net must leave, and time the edited netlist with
+       estimated wires before routing, failing where an endpoint loses more
+       than its 2.0 slack. A patch that adds under about 1.2 ns to these
+       paths leaves the top's +0.970 ns as it is.
+     - Tried as the fix says and run (``runs/metal_2_1.rst``): an annealed
+       placement weighted by chain length reached -0.357 ns, and no mapping
+       without the scarce kinds placed within 250 um. The patch met timing
+       once it could tap ``_01280_`` and ``_08176_`` (row u6): the finish
+       step's setup is +0.912 ns as in 2.0, and sign-off's slack check on
+       ``signoff/hist_top_metal.toml`` passes in every mode at slow and
+       fast
+   * - u5
+     - The write enable itself holds. An and2_1 about 80 um from its 8
+       loads, which lie within 50 um of one another, drives some 150 um of
+       wire and 22 fF of pins, 51 fF in all, in 0.39 ns with a 0.33 ns
+       slew, against the kit's 2.51 ns and 0.3 pF, and its fanout of 8 is at
+       the limit of 8. 2.0's nor2b_1 gave the same net a 0.57 ns slew, and
+       the spare nor2_1 that drives it in the first metal-only layout gives
+       0.95 ns. The drivers that the patch taps fail instead. In the first metal-only
+       layout the TAP decode nor3_1 ``_09292_`` at (1,470.24, 797.58) um
+       drives a net rerouted to 600 um for three spares in ``r06c00`` and
+       ``r06c01``, and its slew is 2.96 ns at 9 pins against 2.51 ns. The
+       nor2_1 ``_10744_`` went from 31 fF, a 0.44 ns slew and 0.52 ns to
+       110 fF, 1.38 ns and 1.22 ns. The first mapping took ``_01280_``, an
+       or2_1 already at 79 fF, to a fanout of 8.
+     - serious
+     - The assignment must count what each tap adds to its driver, prefer a
+       nearer or stronger equal net (the patch search may take any) or a
+       spare buf_2 at the tap, and refuse a slew, load or fanout over the
+       kit's limits before routing.
+     - The layout that sign-off judges taps ``_09292_`` no more, and the
+       finish step's limits check and sign-off's electrical check on
+       ``signoff/hist_top_metal.toml`` pass. The assignment still does not
+       count what a tap adds to its driver, which the README lists
+   * - u6
+     - A net that gains or loses a pin loses all its wires in the edit and
+       is routed again on Metal1 to Metal4, so a wire of it on Metal5 or
+       above would change a held mask. We counted the wires of the 19 nets
+       that the first patch named, inputs and moved-from nets, in the 2.0
+       DEF. Three inputs have such wires. ``_01153_``, the core's
+       synchronous reset, has 95.7 um of Metal5, 423.4 um of TopMetal1,
+       10 TopVia1 and 2 Via4. ``_01280_`` (not idle) has 18.7 um of Metal5
+       and 2 Via4, and ``_08176_`` (the IDCODE capture select) 10.4 um of
+       Metal5 and 4 Via4. None of the six moved-from nets and none of the
+       120 tie nets has any. 2,659 of the top's 18,592 nets have wires on
+       Metal5 or above.
+     - serious
+     - The edit step refuses such a net. The patch search now reads the DEF,
+       leaves those 2,659 nets alone and takes an equal net below them (the
+       reset from a buffered copy, for example). The current patch's edit
+       then passes, with 74 nets losing their wires and none on a held
+       layer. An equal net can be weaker or farther away, which is row
+       u5's case.
+     - ``make metal-eco-case`` (``held_layer``, now a TopMetal1 net), the
+       edit step on every patch. Holding Metal5 failed timing three times
+       (row u4), so ``_01280_`` and ``_08176_`` lose 29.1 um of Metal5 and
+       two Via4, which sign-off's frozen check reports and
+       ``signoff/pending`` lists; the 2.1 hand-off's mask list shows the
+       change
+   * - u7
+     - The new bit sits on a spare dfrbpq_1 on no chain. In capture, scan
+       can neither load nor unload it, and ``core_rst_n``, which the tester
+       holds high, reaches its D through the reset bypass as it reaches
+       every synchronous reset of ``u_regs``, so the bit stays unknown
+       through a pattern. Its Q reaches only its own D and STATUS bit 11's
+       read path, where a read of any other address blocks it, so the other
+       captures are untouched. The flop, its two D gates and the read gate
+       cannot be tested by scan, a few of the top's 19,977 cells. RESET_B is
+       held at 1 by a spare inv_1 on the tie-low net, a constant with no
+       timing check. D is an a21oi_1 with the reset on B1, and the kit's
+       model (and, or and not primitives) gives 0 with B1 at 1 whatever A1
+       and A2 hold. From power-up the bit is known by the third edge of a
+       4-cycle core reset, and it reads 0 after every core reset.
+     - minor, no RTL fix
+     - None. No spare is a scan flop, and the bit is a status flag that the
+       bench checks. Test engineering treats it as unknown in capture, as
+       it treats the TAP flops.
+     - ``test=settings_refuse`` (SETTINGS_REFUSED at 0 after 13 core
+       resets) on the RTL and, by ``metal-bench-case``, on the metal-only
+       netlist; the four-state run and the scan shift run (24 chains, 844
+       to 845 flops) on that netlist; the equivalence check with the
+       patched RTL, which pairs the spare flop with
+       ``u_regs.settings_refused_q``

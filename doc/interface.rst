@@ -361,7 +361,7 @@ settings write and the start of a step           accepted if served in or before
                                                  before READY, a write served in the cycle in
                                                  which the step starts is in force for the
                                                  whole step, except STEP_SHOTS, whose new count
-                                                 applies from the run's next step, because the
+                                                 applies from the next step, because the
                                                  step takes its count at the same edge.
 settings write and the end of a readout          refused if served up to cycle L + 1, where the
                                                  last beat transfers at the edge that ends

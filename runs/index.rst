@@ -389,3 +389,23 @@ the standard-cell area with scan flops, SRAMs excluded.
      - none in the incremental global route
      - 0; 11 cells added, 2 removed, 18 nets rerouted
      - not recorded
+   * - `2.1 metal-only change, Metal5 held <metal_2_1.rst>`_
+     - uncommitted, before 2778b32
+     - hist_top_metal
+     - three tries through routing and finish, 27 spares
+     - -0.632, then -0.357 (flow's report, func slow)
+     - -2.61, then -0.71
+     - +0.059 (flow's report)
+     - none in the scratch route
+     - 0 after the blocked spares were left out
+     - 367,948 (no cell added)
+   * - `2.1 candidate <metal_2_1.rst>`_
+     - 2778b32 and later
+     - hist_top_metal
+     - whole sign-off run with --record, SIGNOFF OPEN on Metal5 and Via4 (pending); 22 spares, 55 nets rerouted
+     - +0.968
+     - 0
+     - +0.059
+     - none in the scratch route
+     - 0
+     - 367,948 (no cell added)
