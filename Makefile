@@ -567,6 +567,10 @@ $(TOP_VIEW_FILES) &: $(TOP_DIR)/views.stamp
 # final layouts, and the list of masks that differ from the released 2.0 top.
 # The check must pass before the set counts as written.
 HANDOFF_ORDER := hist_top_scan_order.tsv
+# Masks that a revision may change against MASK_BASE. The 2.1 top also
+# changes Metal5 and Via4, the two pending items of signoff/pending.
+HANDOFF_MASKS_hist_top := Metal1,Metal2,Metal3,Metal4,Via1,Via2,Via3
+HANDOFF_MASKS_hist_top_metal := $(HANDOFF_MASKS_hist_top),Via4,Metal5
 MASK_BASE ?= build/hist_top/final.gds
 
 HANDOFF_BUILD_hist_part := build/hist_part
@@ -584,7 +588,8 @@ handoff: $(TOP_DIR)/final.odb build/hist_part/final.odb $(PART_LEF) $(TOP_VIEW_F
 	$(PYTHON_EXE) scripts/mask_changes.py $(MASK_BASE) $(TOP_DIR)/final.gds --top hist_top --threads $(THREADS) \
 		--output $(HANDOFF_DIR)/mask_changes.tsv
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
-	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_DIR) --doc-chain-map doc/chain_map.rst
+	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_DIR) --doc-chain-map doc/chain_map.rst \
+		--allowed-masks $(HANDOFF_MASKS_$(CHECK_TOP))
 	@echo "hand-off set in $(HANDOFF_DIR)"
 
 # The check must fail on small sets with one fault each: a file missing, a pin
