@@ -180,21 +180,28 @@ polygons are compared, so a changed label does not show. ``make
 mask-changes-case`` shows it finding a moved Metal5 shape and an added Metal2
 shape, and a moved cell instance on the base layers.
 
-The table below is filled from the 2.1 hand-off run. Until then it lists the
-masks that the change is expected to touch. Every other mask, the base layers
-and Metal5 to TopMetal2 included, must stay as in 2.0.
+The 2.1 hand-off of the release run on 4d5f836 gave this list (``make
+CHECK_TOP=hist_top_metal handoff``). Metal5 and Via4 change too, where two
+nets of the change lost 29.1 um of Metal5 and two Via4 (``signoff/pending``),
+and every other mask, the base layers and TopVia1 to TopMetal2 included, is
+as in 2.0. The area is that of the XOR of the two layouts.
 
-==========  ========  ================
-mask        changed   differing shapes
-==========  ========  ================
-Metal1      expected  not measured
-Metal2      expected  not measured
-Metal3      expected  not measured
-Metal4      expected  not measured
-Via1        expected  not measured
-Via2        expected  not measured
-Via3        expected  not measured
-==========  ========  ================
+==========  =======  ================  ==========
+mask        layer    differing pieces  area (um2)
+==========  =======  ================  ==========
+Metal1      8/0      115               8.142
+Via1        19/0     402               4.701
+Metal2      10/0     3,315             455.418
+Via2        29/0     1,542             16.393
+Metal3      30/0     1,362             686.140
+Via3        49/0     230               4.739
+Metal4      50/0     463               414.873
+Via4        66/0     6                 0.217
+Metal5      67/0     9                 5.984
+==========  =======  ================  ==========
+
+So a chip that takes 2.1 over 2.0 needs nine new masks, Metal1 to Metal5 and
+Via1 to Via4.
 
 The two releases are told apart by the TAP IDCODE, whose version field (bits
 31:28) steps with every metal revision. Release 2.0 reads 32'h1484_9001 and

@@ -22,6 +22,92 @@ which the release run below was made.
    * - 2.0
      - 7e84133
      - release run, 6,866 s, both levels SIGNOFF PASS
+   * - 2.1
+     - 4d5f836
+     - release run, 6,697 s, partition SIGNOFF PASS, 2.1 top SIGNOFF FAIL
+       on its two pending frozen items (Metal5, Via4) alone
+
+Release 2.1
+-----------
+
+Release 2.1 is the metal-only change of the 2.0 top (``runs/metal_2_1.rst``):
+settings writes during a step are refused, STATUS[11] is new and the IDCODE
+reads version 2. The partition is 2.0's.
+
+The release run
+~~~~~~~~~~~~~~~
+
+``make signoff THREADS=4 SIGNOFF_THREADS=10 SIGNOFF_RELEASE=--release`` ran
+in one call on a fresh clone of 4d5f836 into an empty build folder with an
+empty HOME. It rebuilt both 2.0 levels from the locked scripts, made the
+metal-only change (the router's first try blocked two spares, which the
+assignment then left out, as in the candidate), ran every own check on the
+2.1 top and both sign-off runs, and ended after 6,697 s with exit status 2,
+from the 2.1 top's verdict::
+
+   SIGNOFF PASS hist_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SCAN SHIFT PASS: 24 chains, 844 to 845 flops, 1706 cycles
+   NETLIST SIM PASS: run tap from x, 25382 core cycles
+   NETLIST SIM PASS: run tap from random, 25382 core cycles
+   FLAT TIMING PASS: 5 modes at the slow corner
+   FLAT TIMING PASS: 5 modes at the fast corner
+   STRICT ANTENNA PASS
+   HANDOFF PASS: 24 files
+   FAIL  frozen       9 of 11 items passed
+         fail layer/Metal5: 2 changes: _01280_ (Via4_YX gone from 1516.89 1041.18), _08176_ (...)
+   PASS  goals        10 of 10 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF FAIL hist_top_metal (not signed off): 30 passed; failed: frozen; not applicable: lock, rebuilt, faults
+
+Under the release bars a pending item counts as a failure, so the 2.1 top
+is not signed off: every check passed but the frozen check, which shows only
+the two nets of the pending rows. The own checks on the 2.1 top all passed:
+floorplan and grid, spares (22 used, 1.565% left), scan shift, the 2.1 bench
+on the patched RTL and on the 2.1 netlist and its failure on the 2.0
+netlist, the patch and edit bad cases, four-state, the whole-netlist runs
+from X and from a random start with the planted-fault case, the reset-order
+runs, flat timing (+0.394 ns setup at slow, +0.059 ns hold at fast), strict
+antenna and the hand-off. The layout is the candidate's first one, byte for
+byte in its DEF.
+
+2.0 and 2.1 side by side
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both columns are release runs (7e84133 and 4d5f836).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.0
+     - 2.1
+   * - setup, partition / top / flat
+     - +0.399 / +0.970 / +0.394 ns
+     - +0.399 / +0.968 / +0.394 ns
+   * - hold, partition / top / flat
+     - +0.107 / +0.059 / +0.059 ns
+     - +0.107 / +0.059 / +0.059 ns
+   * - IR drop, top (worst rail)
+     - 0.66%
+     - 0.656%
+   * - power, top
+     - 157.40 mW
+     - 157.40 mW
+   * - cells at the top
+     - 19,977 in the netlist, 540 spares
+     - the same cells; 22 spares used, 518 left
+   * - nets rerouted
+     - 
+     - 55 (bound 56)
+   * - masks changed
+     - 
+     - Metal1 to Metal5, Via1 to Via4 (9)
+   * - DRC, LVS, antenna, strict antenna
+     - 0, pass, 0, pass
+     - 0, pass, 0, pass
+   * - sign-off
+     - both levels PASS
+     - partition PASS; top FAIL on the pending Metal5 and Via4 items
 
 Release 2.0
 -----------
