@@ -130,8 +130,13 @@ BOX_LEFS_hist_top_metal := $(BOX_LEFS_hist_top)
 FLOW_SHARED_hist_top_metal := $(FLOW_SHARED_hist_top)
 LAST_STEP_hist_top_metal := final
 
-# The top that the own checks and the hand-off take
+# The top that the own checks and the hand-off take, and the folder of its RTL
+# and testbench
 CHECK_TOP ?= hist_top
+SOURCES_hist_top_metal := $(METAL_DIR)
+CHECK_SOURCES := $(or $(SOURCES_$(CHECK_TOP)),.)
+CHECK_SOURCES_STAMP := $(if $(SOURCES_$(CHECK_TOP)),$(SOURCES_$(CHECK_TOP))/sources)
+CHECK_SOURCES_DEPS := $(or $(CHECK_SOURCES_STAMP),$(RTL_hist_top) $(wildcard tb/*.sv tb/models/*.sv) tb/files.f)
 FINISH_STAMP_hist_top_metal := metal_
 TOP_DIR := build/$(CHECK_TOP)
 # level of the flow settings
@@ -514,31 +519,35 @@ metal-eco-case: eco/metal_edit.tcl scripts/def_splice.py
 	@echo "touched net routed on Metal5: caught"
 
 # Reset-order runs of the testbench
-# The sign-off bench list predates them, so they run here. The first of them
-# must fail on the RTL without release 1.2's reset clear, whose view handshake
-# stays unknown after a reset of 4 core cycles.
+# They run on the RTL and testbench of CHECK_TOP, outside the sign-off bench
+# list, which has no room for them. The first of them must fail on that RTL
+# without release 1.2's reset clear, whose view handshake stays unknown after
+# a reset of 4 core cycles.
 RESET_RUNS := reset_orders reset_alone
 RESET_BENCH_CASE := tests/cases/reset_clear/reset_orders
+RESET_BENCH_DIR := build/reset_bench/$(CHECK_TOP)
 
-# $1 RTL folder, $2 run, $3 log
-reset_run = sed -e 's\#^-y rtl$$\#-y $1\#' -e 's\#^rtl/\#$1/\#' tb/files.f > $3.f \
+# $1 folder of rtl/ and tb/, $2 run, $3 log
+reset_run = sed -e 's\#^-y rtl$$\#-y $1/rtl\#' -e 's\#^rtl/\#$1/rtl/\#' -e 's\#^tb/\#$1/tb/\#' $1/tb/files.f > $3.f \
 	&& $(SIMULATE_NETLIST) -f $3.f --top hist_tb +test=$2 > $3 2>&1
 
-build/reset_bench/%.pass: $(RTL_hist_top) $(wildcard tb/*.sv tb/models/*.sv) tb/files.f
+$(RESET_BENCH_DIR)/%.pass: $(CHECK_SOURCES_DEPS)
 	@mkdir -p $(@D)
-	$(call reset_run,rtl,$*,build/reset_bench/$*.log) || { tail -20 build/reset_bench/$*.log; exit 1; }
-	@tail -1 build/reset_bench/$*.log | grep -q '^BENCH PASS' || { tail -20 build/reset_bench/$*.log; exit 1; }
-	@echo "$*: BENCH PASS"
+	$(call reset_run,$(CHECK_SOURCES),$*,$(@D)/$*.log) || { tail -20 $(@D)/$*.log; exit 1; }
+	@tail -1 $(@D)/$*.log | grep -q '^BENCH PASS' || { tail -20 $(@D)/$*.log; exit 1; }
+	@echo "$*: BENCH PASS on $(CHECK_SOURCES)/rtl"
 	@touch $@
 
-reset-bench: $(foreach run,$(RESET_RUNS),build/reset_bench/$(run).pass)
+reset-bench: $(foreach run,$(RESET_RUNS),$(RESET_BENCH_DIR)/$(run).pass)
 
-reset-bench-case: $(UNPATCHED_DIR)/sources
-	@mkdir -p build/reset_bench/case
-	! { $(call reset_run,$(UNPATCHED_DIR)/rtl,reset_orders,build/reset_bench/case/unpatched_rtl.log); }
-	@while read -r line; do grep -qF "$$line" build/reset_bench/case/unpatched_rtl.log \
+reset-bench-case: $(CHECK_SOURCES_STAMP)
+	@rm -rf $(RESET_BENCH_DIR)/case && mkdir -p $(RESET_BENCH_DIR)/case
+	cp -r $(CHECK_SOURCES)/rtl $(CHECK_SOURCES)/tb $(RESET_BENCH_DIR)/case/
+	patch -s -p1 -d $(RESET_BENCH_DIR)/case < $(UNPATCHED_PATCH)
+	! { $(call reset_run,$(RESET_BENCH_DIR)/case,reset_orders,$(RESET_BENCH_DIR)/case/unpatched_rtl.log); }
+	@while read -r line; do grep -qF "$$line" $(RESET_BENCH_DIR)/case/unpatched_rtl.log \
 		|| { echo "unpatched RTL: '$$line' not reported"; exit 1; }; done < $(RESET_BENCH_CASE).expected
-	@echo "RTL without the reset clear under a reset of 4 core cycles: caught"
+	@echo "RTL of $(CHECK_TOP) without the reset clear under a reset of 4 core cycles: caught"
 
 # Hand-off set of the top
 # The top's abstract, timing views and constraints are written like the
@@ -821,7 +830,7 @@ signoff:
 	$(MAKE) CHECK_TOP=hist_top_metal FOUR_STATE=netlist four-state
 	$(MAKE) CHECK_TOP=hist_top_metal netlist-sim netlist-sim-case netlist-reset-case
 	$(MAKE) CHECK_TOP=hist_top_metal NETLIST_START=random netlist-sim
-	$(MAKE) reset-bench reset-bench-case
+	$(MAKE) CHECK_TOP=hist_top_metal reset-bench reset-bench-case
 	$(MAKE) CHECK_TOP=hist_top_metal flat-timing
 	$(MAKE) CHECK_TOP=hist_top_metal strict-antenna
 	$(MAKE) CHECK_TOP=hist_top_metal handoff
@@ -859,33 +868,36 @@ build/model/%.pass: model/%.m
 	@touch $@
 
 # Four-state simulation through the resets
-# FOUR_STATE=netlist runs it on the last netlists of both levels instead of the RTL.
+# It runs on the RTL of CHECK_TOP, or with FOUR_STATE=netlist on the last
+# netlists of the partition and of CHECK_TOP.
 FOUR_STATE ?= rtl
-FOUR_STATE_DESIGN_rtl := $(RTL_hist_top)
+FOUR_STATE_DIR := build/four_state/$(CHECK_TOP)
+FOUR_STATE_DESIGN_rtl := $(RTL_$(CHECK_TOP))
 FOUR_STATE_DESIGN_netlist := build/hist_part/$(LAST_STEP_hist_part).v $(TOP_DIR)/final.v
-FOUR_STATE_DEPS_rtl := $(RTL_hist_top)
+FOUR_STATE_DEPS_rtl := $(CHECK_SOURCES_DEPS)
 FOUR_STATE_DEPS_netlist := build/hist_part/$(LAST_STEP_hist_part).odb $(TOP_DIR)/final.odb
 FOUR_STATE_CASE := tests/cases/four_state/readout_valid_no_reset
 
-build/four_state/%.pass: $$(FOUR_STATE_DEPS_$$*) tests/four_state/files.f tests/four_state/four_state_tb.sv
+$(FOUR_STATE_DIR)/%.pass: $$(FOUR_STATE_DEPS_$$*) tests/four_state/files.f tests/four_state/four_state_tb.sv
 	@mkdir -p $(@D)
 	$(SIMULATE_NETLIST) -f tests/four_state/files.f $(FOUR_STATE_DESIGN_$*) --top four_state_tb \
-		> build/four_state/$*.log 2>&1 || { tail -20 build/four_state/$*.log; exit 1; }
-	@grep -h 'FOUR STATE' build/four_state/$*.log
+		> $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	@grep -h 'FOUR STATE' $(@D)/$*.log
 	@touch $@
 
-four-state: build/four_state/$(FOUR_STATE).pass
+four-state: $(FOUR_STATE_DIR)/$(FOUR_STATE).pass
 
-# The check must fail on the RTL with the readout valid flop's reset taken out.
-four-state-case:
-	@rm -rf build/four_state/case && mkdir -p build/four_state/case
-	cp -r rtl build/four_state/case/
-	patch -s -p1 -d build/four_state/case < $(FOUR_STATE_CASE).patch
-	! $(SIMULATE_NETLIST) -f tests/four_state/files.f $(addprefix build/four_state/case/,$(RTL_hist_top)) \
-		--top four_state_tb > build/four_state/case.log 2>&1
-	@while read -r line; do grep -qF "$$line" build/four_state/case.log \
+# The check must fail on the RTL of CHECK_TOP with the readout valid flop's
+# reset taken out.
+four-state-case: $(CHECK_SOURCES_STAMP)
+	@rm -rf $(FOUR_STATE_DIR)/case && mkdir -p $(FOUR_STATE_DIR)/case
+	cp -r $(CHECK_SOURCES)/rtl $(FOUR_STATE_DIR)/case/
+	patch -s -p1 -d $(FOUR_STATE_DIR)/case < $(FOUR_STATE_CASE).patch
+	! $(SIMULATE_NETLIST) -f tests/four_state/files.f $(addprefix $(FOUR_STATE_DIR)/case/,$(RTL_hist_top)) \
+		--top four_state_tb > $(FOUR_STATE_DIR)/case.log 2>&1
+	@while read -r line; do grep -qF "$$line" $(FOUR_STATE_DIR)/case.log \
 		|| { echo "readout valid without reset: '$$line' not reported"; exit 1; }; done < $(FOUR_STATE_CASE).expected
-	@echo "readout valid without reset: caught"
+	@echo "readout valid without reset in the RTL of $(CHECK_TOP): caught"
 
 # Wait states of code-table accesses
 # A probe counts the pclk cycles without PREADY of every access to the code
@@ -1041,7 +1053,7 @@ CI_STEPS := $(foreach level,$(LEVELS),bench-$(level) synth-$(level) floorplan-$(
 	views-hist_part scan-shift-case four-state four-state-case run-record-case strict-antenna-case handoff-case mask-changes-case \
 	check-floorplan-case spares-case eco-sources eco equivalence-hist_top_eco reset-bench netlist-reset-case \
 	netlist-sim netlist-sim-random netlist-sim-case flat-timing-case \
-	bench-hist_top_metal metal-bench metal-eco metal-cases equivalence-hist_top_metal metal-netlist-bench
+	metal-sources bench-hist_top_metal metal-bench metal-eco metal-cases equivalence-hist_top_metal metal-netlist-bench
 
 define ci_step
 @mkdir -p build/ci
@@ -1094,8 +1106,8 @@ ci-scan-shift-%: ci-last-%
 ci-scan-shift-case: ci-finish-hist_part
 	$(call ci_step,scan-shift-case,$(MAKE) --no-print-directory scan-shift-case)
 
-ci-four-state:
-	$(call ci_step,four-state,$(MAKE) --no-print-directory four-state)
+ci-four-state: ci-metal-sources
+	$(call ci_step,four-state,$(MAKE) --no-print-directory CHECK_TOP=hist_top_metal four-state)
 
 ci-run-record-case:
 	$(call ci_step,run-record-case,$(MAKE) --no-print-directory run-record-case)
@@ -1126,14 +1138,16 @@ ci-eco: ci-finish-hist_top ci-eco-sources
 # Release 2.1: the patched bench on the patched RTL, and on the 2.0 top where
 # it must fail; the metal-only change through routing, its bad cases, its
 # equivalence with the patched RTL and the patched bench on its netlist
-ci-bench-hist_top_metal:
-	$(call ci_step,bench-hist_top_metal,$(MAKE) --no-print-directory metal-sources \
-		&& $(SIGNOFF) run $(CONFIG_hist_top_metal) --only design$(comma)bench -j $(THREADS) --out build/signoff_ci/hist_top_metal)
+ci-metal-sources:
+	$(call ci_step,metal-sources,$(MAKE) --no-print-directory metal-sources)
 
-ci-metal-bench: ci-finish-hist_top ci-finish-hist_part
+ci-bench-hist_top_metal: ci-metal-sources
+	$(call ci_step,bench-hist_top_metal,$(SIGNOFF) run $(CONFIG_hist_top_metal) --only design$(comma)bench -j $(THREADS) --out build/signoff_ci/hist_top_metal)
+
+ci-metal-bench: ci-finish-hist_top ci-finish-hist_part ci-metal-sources
 	$(call ci_step,metal-bench,$(MAKE) --no-print-directory metal-bench metal-bench-case)
 
-ci-metal-eco: ci-finish-hist_top ci-views-hist_part
+ci-metal-eco: ci-finish-hist_top ci-views-hist_part ci-metal-sources
 	$(call ci_step,metal-eco,$(MAKE) --no-print-directory metal-eco)
 
 ci-metal-cases: ci-metal-eco
@@ -1148,8 +1162,8 @@ ci-metal-netlist-bench: ci-metal-eco ci-metal-bench
 ci-equivalence-hist_top_eco: ci-eco
 	$(call ci_step,equivalence-hist_top_eco,$(MAKE) --no-print-directory LEVEL=hist_top_eco equivalence)
 
-ci-reset-bench:
-	$(call ci_step,reset-bench,$(MAKE) --no-print-directory reset-bench reset-bench-case)
+ci-reset-bench: ci-metal-sources
+	$(call ci_step,reset-bench,$(MAKE) --no-print-directory CHECK_TOP=hist_top_metal reset-bench reset-bench-case)
 
 ci-netlist-reset-case: ci-last-hist_part ci-views-hist_part
 	$(call ci_step,netlist-reset-case,$(MAKE) --no-print-directory netlist-reset-case)
@@ -1165,8 +1179,8 @@ ci-netlist-sim-random: ci-last-hist_part ci-last-hist_top
 ci-netlist-sim-case: ci-last-hist_part ci-last-hist_top
 	$(call ci_step,netlist-sim-case,$(MAKE) --no-print-directory netlist-sim-case)
 
-ci-four-state-case:
-	$(call ci_step,four-state-case,$(MAKE) --no-print-directory four-state-case)
+ci-four-state-case: ci-metal-sources
+	$(call ci_step,four-state-case,$(MAKE) --no-print-directory CHECK_TOP=hist_top_metal four-state-case)
 
 ci-flat-timing-case: ci-last-hist_part ci-last-hist_top ci-views-hist_part
 	$(call ci_step,flat-timing-case,$(MAKE) --no-print-directory flat-timing-case)

@@ -70,6 +70,14 @@ runs, flat timing (+0.394 ns setup at slow, +0.059 ns hold at fast), strict
 antenna and the hand-off. The layout is the candidate's first one, byte for
 byte in its DEF.
 
+Two of those checks did not take the 2.1 sources. The reset-order runs
+(``reset_orders``, ``reset_alone``) and the four-state run on the RTL built
+their file lists from ``rtl/`` and ``tb/`` whatever top was checked, so in
+this run they passed on 2.0's RTL and testbench, and 2.1's register file never
+went through them. The four-state run on the netlists did take the 2.1
+netlist. From the next release on, both take the RTL and testbench of the top
+being checked (``CHECK_TOP``).
+
 2.0 and 2.1 side by side
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
