@@ -99,25 +99,31 @@ Normal operation
 ----------------
 
 After a core reset the time base starts and every bank clears its 512 words,
-which takes a little over 512 cycles. STATUS.READY rises when every
-partition has finished its clear, ARM_SETTLE cycles have passed since the
-first ``tdc_epoch`` pulse, no step is in progress and no BIST run is busy.
+which ends 516 cycles after ``core_rst_n`` rises. STATUS.READY is 1 while
+every partition has finished its clear, at least ARM_SETTLE cycles have
+passed since the first ``tdc_epoch`` pulse, no step is in progress and no
+BIST run is busy.
 
 Software then writes the settings and the code table (CODE_INDEX followed by
 CODE_DATA0 to CODE_DATA7 for each entry) and sets CTRL.RUN. Both must be
 written before the step starts, because the block refuses settings writes and
 code-table accesses while a step is running or reading out. A step starts
-when RUN and READY are both 1. A step that starts while RUN rises from 0
-resets the code entry pointer, so shot k of the run uses entry k mod 256, and
-later steps of the same run continue the count. The first ``fire_shot``
-follows a few cycles later, and shots follow every P cycles, STEP_SHOTS of
-them (0 acts as 1). STATUS.RUNNING is 1 from the start of the step until its
-readout starts.
+when RUN and READY are both 1. A step that starts from idle resets the code
+entry pointer, so shot k of the run uses entry k mod 256, and later steps of
+the same run continue the count. RUN cleared and set again before the
+readout ends continues the run and its count. The first ``fire_shot`` comes
+6 cycles after the step starts, so with RUN stored before READY and
+ARM_SETTLE at 0 it comes 523 cycles after ``core_rst_n`` rises. Shots follow
+every P cycles, STEP_SHOTS of them (0 acts as 1). STATUS.RUNNING is 1 from
+the start of the step until its readout starts.
 
 After the last shot's period, the sequencer waits until all partitions and
 crossing registers have been empty for 8 consecutive cycles and then starts
 the readout, with STATUS.READOUT at 1 until the cycle after the last beat is
-accepted. If RUN is still 1, the next step starts a few cycles later.
+accepted. With nothing in flight the first beat comes 13 cycles after the
+end of the last shot's period, and later while hits drain. If RUN is still
+1, the next step's first ``fire_shot`` comes 8 cycles after the last beat is
+accepted.
 Clearing RUN lets the current step finish, shots and readout, and then the
 block stays idle.
 
@@ -156,12 +162,14 @@ For a channel of partition p this gives the following at the pins.
 timestamp presented                                outcome
 =================================================  ===================================
 before the end of the last shot's period           accepted
-from then until the first beat appears             accepted, or dropped and counted
+from then until the cycle before the first beat    accepted, or dropped and counted
                                                    (free)
-from the first beat until beat 1,024p + 1,008 is   dropped and counted
-accepted
-from then until 16 cycles after beat               accepted, or dropped and counted
-1,024p + 1,023 is accepted                         (free)
+from the cycle of the first beat through the       dropped and counted
+cycle in which beat 1,024p + 1,008 is accepted
+from then through the 16th cycle after beat        accepted, or dropped and counted
+1,024p + 1,023 is accepted, or until the cycle     (free)
+before the next step's first ``fire_shot`` if
+that is sooner
 later                                              accepted
 =================================================  ===================================
 
@@ -381,7 +389,10 @@ settings write starting just after a core reset  PSLVERR from the APB slave (no 
                                                  The register file never refuses it, because a
                                                  reset leaves RUN, RUNNING and READOUT at 0,
                                                  also through the post-reset clear.
-settings write and timestamps between steps      either value (free)
+settings write and timestamps between steps      timestamps presented from 4 core cycles before
+                                                 the write's setup cycle through its last access
+                                                 cycle see either value (free), earlier ones the
+                                                 old value and later ones the new
 drop and the counter's clearing write            counted or not (free)
 refusal and its bit's clearing write             the bit stays set
 ===============================================  ==============================================
@@ -425,18 +436,23 @@ histograms             cleared by the post-reset clear, READY after it
 code table             kept, except that a word written by an APB access in
                        flight at the reset may hold either value
 APB                    core-side accesses end with PSLVERR and PRDATA 0, an
-                       access waiting for the core included, and ID still
-                       answers
+                       access waiting for the core included, except one that
+                       the core served before its reset took hold, which may
+                       end normally, and ID still answers
 TAP                    keeps running, MBIST_STATUS reads 0 within 8 tck
                        cycles after the core leaves reset. A status view
                        that is raised but not yet acknowledged stays until
                        the TAP acknowledges it, so with tck stopped through
-                       the reset the first capture after it shows that view
+                       the reset the first capture after it shows that view.
+                       A launch that reaches the core while it is in reset
+                       is ignored.
 =====================  ========================================================
 
 An APB access whose setup cycle begins 12 or more pclk cycles after
 ``core_rst_n`` rises is handled normally. One that begins earlier may still
-end with PSLVERR, since the pclk side has not yet seen the release.
+end with PSLVERR, since the pclk side has not yet seen the release. An access
+whose setup cycle begins 6 or more pclk cycles after ``core_rst_n`` falls,
+and that ends before it rises, gets PSLVERR after one wait state.
 
 APB reset
 ~~~~~~~~~

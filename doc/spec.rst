@@ -45,7 +45,9 @@ fires at T0, T0 + 5 and T0 + 12. The longest code (0xFF) spans 34 cycles.
 
 A code entry is 32 bytes, one per emitter, and the table has 256 entries. The
 sequencer moves to the next entry at every shot, so shot k of a run uses
-entry k mod 256, counting from the first shot after RUN was set.
+entry k mod 256, counting from the first shot of a step that starts from
+idle. RUN cleared and set again before the readout ends continues the run and
+its count.
 
 The shot period P comes from an APB register with a floor of 192 cycles and
 no ceiling. The shot window is the first 192 cycles after T0. It covers the
