@@ -109,8 +109,8 @@ BOXES_hist_top_unpatched := $(BOXES_hist_top)
 BOX_LIBS_hist_top_unpatched := $(BOX_LIBS_hist_top)
 BOX_LEFS_hist_top_unpatched := $(BOX_LEFS_hist_top)
 
-# Release 2.1, a metal-only change of the 2.0 top
-# The RTL and the testbench of 2.1 are 2.0's with the patches in eco/ applied
+# Release 2.2, the metal-only revision of the 2.0 top
+# The RTL and the testbench of 2.2 are 2.0's with the patches in eco/ applied
 # in build/metal. hist_top_metal stands for the top after the change, with its
 # own synthesis of the patched RTL, which only gives the changed cones.
 METAL_DIR := build/metal
@@ -813,7 +813,7 @@ SIGNOFF_RECORD ?=
 # SIGNOFF_RELEASE=--release adds the release bars, under which nothing may be open.
 SIGNOFF_RELEASE ?=
 
-# Release 2.1: the 2.0 partition and top are rebuilt from the locked scripts,
+# Release 2.2: the 2.0 partition and top are rebuilt from the locked scripts,
 # the metal-only change is made on the top, and the partition and the changed
 # top are signed off. The own checks take the changed top, and run ahead of
 # its sign-off, whose verdict ends the run.
@@ -932,8 +932,8 @@ NETLIST_SIM_TIMEOUT ?= 3600
 NETLIST_FILES := $(NETLIST_BUILD)/hist_part/$(LAST_STEP_hist_part).v $(NETLIST_BUILD)/$(CHECK_TOP)/final.v
 NETLIST_DEPS := $(NETLIST_BUILD)/hist_part/$(LAST_STEP_hist_part).odb $(NETLIST_BUILD)/$(CHECK_TOP)/final.odb
 # The bench holds its resets for the specification's 4 core cycles.
-# The 2.1 top answers its own IDCODE, which the patched reference package
-# gives.
+# The metal-revised top answers its own IDCODE, which the patched reference
+# package gives.
 NETLIST_TB_hist_top_metal := $(METAL_DIR)/tb
 NETLIST_TB := $(or $(NETLIST_TB_$(CHECK_TOP)),tb)
 NETLIST_FILELIST := $(if $(NETLIST_TB_$(CHECK_TOP)),build/netlist_sim/files_$(CHECK_TOP).f,tests/netlist_sim/files.f)
@@ -1135,8 +1135,8 @@ ci-eco-sources:
 ci-eco: ci-finish-hist_top ci-eco-sources
 	$(call ci_step,eco,$(MAKE) --no-print-directory eco eco-cones-case)
 
-# Release 2.1: the patched bench on the patched RTL, and on the 2.0 top where
-# it must fail; the metal-only change through routing, its bad cases, its
+# Metal-only revision: the patched bench on the patched RTL, and on the 2.0
+# top where it must fail; the change through routing, its bad cases, its
 # equivalence with the patched RTL and the patched bench on its netlist
 ci-metal-sources:
 	$(call ci_step,metal-sources,$(MAKE) --no-print-directory metal-sources)

@@ -22,7 +22,7 @@ selects IDCODE.
 ============  ======  ==========  ======  =====================  ======================
 instruction   code    register    length  captures               Update-DR
 ============  ======  ==========  ======  =====================  ======================
-IDCODE        0001    IDCODE      32      32'h2484_9001          no effect
+IDCODE        0001    IDCODE      32      32'h3484_9001          no effect
 MBIST_CTRL    1000    MBIST_CTRL  1       0                      1 launches BIST
 MBIST_STATUS  1001    STATUS      204     the BIST view (below)  no effect
 BYPASS        1111    BYPASS      1       0                      no effect
@@ -36,7 +36,7 @@ The IDCODE value holds these fields.
 =====  ============  ======
 bits   field         value
 =====  ============  ======
-31:28  version       2
+31:28  version       3
 27:12  part number   0x4849
 11:1   manufacturer  0x000
 0      fixed         1
@@ -44,7 +44,7 @@ bits   field         value
 
 Every metal revision of the block must step the version, so that a test
 program can tell the revisions apart. Release 2.0 reads 32'h1484_9001
-(version 1).
+(version 1) and 2.1 reads 32'h2484_9001 (version 2).
 
 The data registers have no reset. Each shift starts with a Capture-DR, which
 loads the values in the table, so a reset value is never seen at

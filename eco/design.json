@@ -84,7 +84,7 @@
       "+test=long_period",
       "+test=range_edges",
       "+test=resets",
-      "+test=bist_refuse",
+      "+test=bist_refuse +then=launch_keeps_run",
       "+test=settings_refuse"
     ]
   },

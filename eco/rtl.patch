@@ -58,7 +58,7 @@
      end else begin
        csr_ack_q <= 1'b0;
        code_req_q <= 1'b0;
-@@ -331,6 +340,8 @@
+@@ -331,10 +340,14 @@
              bus_wait_q <= 1'b0;
              access_state_q <= ACCESS_BUS;
            end
@@ -67,7 +67,14 @@
          end else if (csr_write) begin
            if (hit_ctrl) begin
              csr_error_q <= run_refuse || (apb_launch && !launch_accept);
-@@ -400,6 +411,7 @@
+-            if (!run_refuse) begin
++            // a launch with RUN = 0 leaves RUN alone, since an accepted one
++            // finds it at 0 already and a refused one changes nothing
++            if (!run_refuse && !(apb_launch && !csr_wdata[0])) begin
+               run_q <= csr_wdata[0];
+             end
+           end
+@@ -400,6 +413,7 @@
          start_refused_q <= start_refused_q && !csr_wdata[8];
          bist_refused_q <= bist_refused_q && !csr_wdata[9];
          code_refused_q <= code_refused_q && !csr_wdata[10];
@@ -75,7 +82,7 @@
        end
        if (run_refuse) begin
          start_refused_q <= 1'b1;
-@@ -410,6 +422,9 @@
+@@ -410,6 +424,9 @@
        if (serve && code_refuse) begin
          code_refused_q <= 1'b1;
        end
@@ -92,7 +99,7 @@
  
    localparam int STATUS_BITS = 24 + 9 * NUM_MACROS;
 -  localparam logic [31:0] IDCODE_VALUE = 32'h1484_9001;
-+  localparam logic [31:0] IDCODE_VALUE = 32'h2484_9001;
++  localparam logic [31:0] IDCODE_VALUE = 32'h3484_9001;
  
    localparam logic [3:0] IR_IDCODE = 4'b0001;
    localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;

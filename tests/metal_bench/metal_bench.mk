@@ -1,7 +1,7 @@
-# Testbench runs of release 2.1
+# Testbench runs of the metal-only revision
 
 METAL_BENCH_DIR := build/metal_bench
-METAL_BENCH_RUNS := settings_refuse
+METAL_BENCH_RUNS := settings_refuse launch_keeps_run
 METAL_BENCH_SIMULATE = $(SIMULATE_NETLIST) --cache $(METAL_BENCH_DIR)/cache
 
 .PHONY: metal-bench metal-bench-case
@@ -32,10 +32,11 @@ $(METAL_BENCH_DIR)/rtl/%.pass: $(METAL_BENCH_DIR)/rtl.f
 metal-bench: $(foreach run,$(METAL_BENCH_RUNS),$(METAL_BENCH_DIR)/rtl/$(run).pass)
 
 # Final netlists
-# The 2.0 top takes settings during a step and answers the old IDCODE, so there
-# each run must fail with every line of its expected file. Pointed at another
-# top, such as METAL_BENCH_TOP=build/hist_top_metal/final.v, it must pass. Every
-# error is printed, so that each part of the run shows its misses.
+# The 2.0 top takes settings during a step, clears RUN on a refused launch and
+# answers the old IDCODE, so there each run must fail with every line of its
+# expected file. Pointed at another top, such as
+# METAL_BENCH_TOP=build/hist_top_metal/final.v, it must pass. Every error is
+# printed, so that each part of the run shows its misses.
 METAL_BENCH_TOP ?= build/hist_top/final.v
 METAL_BENCH_EXPECT ?= $(if $(filter build/hist_top/final.v,$(METAL_BENCH_TOP)),fail,pass)
 METAL_BENCH_NETLISTS := build/hist_part/$(LAST_STEP_hist_part).v $(METAL_BENCH_TOP)
