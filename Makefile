@@ -328,12 +328,22 @@ export METAL_HELD_FROM
 # the core_clk ones.
 SPARE_RELAXED := u_tap\.
 
-$(METAL_PATCH_DIR)/patch.stamp: build/hist_top/final.odb $(METAL_PATCH_DIR)/synth.v FORCE
-	$(call stamp,build/hist_top/final.v build/hist_top/final.def $(METAL_PATCH_DIR)/synth.v scripts/metal_patch.py,$(METAL_HELD_LAYERS))
+# Arrival and slack of every net of the routed top, which the search spends
+# where it adds gates
+$(METAL_PATCH_DIR)/metal_timing.stamp: build/hist_top/final.odb FORCE
+	$(call stamp,build/hist_top/final.odb build/hist_top/final_slow.spef eco/metal_timing.tcl $(FLOW_SHARED_hist_top) $(SDC_ALL_hist_top),$(THREADS))
+
+$(METAL_PATCH_DIR)/metal_timing.tsv: $(METAL_PATCH_DIR)/metal_timing.stamp
+	$(call metal_step,$(METAL_PATCH_DIR),eco/metal_timing.tcl,metal_timing,METAL_START=build/hist_top/final.odb)
+	@grep -h '^METAL TIMING' $(METAL_PATCH_DIR)/metal_timing.log
+
+$(METAL_PATCH_DIR)/patch.stamp: build/hist_top/final.odb $(METAL_PATCH_DIR)/synth.v $(METAL_PATCH_DIR)/metal_timing.tsv FORCE
+	$(call stamp,build/hist_top/final.v build/hist_top/final.def $(METAL_PATCH_DIR)/synth.v $(METAL_PATCH_DIR)/metal_timing.tsv scripts/metal_patch.py,$(METAL_HELD_LAYERS))
 
 $(METAL_PATCH_DIR)/patch.v $(METAL_PATCH_DIR)/patch.json &: $(METAL_PATCH_DIR)/patch.stamp
 	python3 scripts/metal_patch.py --frozen build/hist_top/final.v --patched $(METAL_PATCH_DIR)/synth.v \
-		--def build/hist_top/final.def --held-layers $(METAL_HELD_LAYERS) $(foreach lib,$(METAL_LIBS),--lib $(lib)) --verilog $(METAL_PATCH_DIR)/patch.v --changes $(METAL_PATCH_DIR)/patch.json \
+		--def build/hist_top/final.def --held-layers $(METAL_HELD_LAYERS) $(foreach lib,$(METAL_LIBS),--lib $(lib)) \
+		--timing $(METAL_PATCH_DIR)/metal_timing.tsv --verilog $(METAL_PATCH_DIR)/patch.v --changes $(METAL_PATCH_DIR)/patch.json \
 		> $(METAL_PATCH_DIR)/metal_patch.log 2>&1 || { tail -20 $(METAL_PATCH_DIR)/metal_patch.log; exit 1; }
 	@grep -v '^  differ' $(METAL_PATCH_DIR)/metal_patch.log | grep -v 'points differ, 0 new' | tail -20
 
@@ -350,9 +360,11 @@ SPARE_BLOCKED := $(METAL_PATCH_DIR)/spare_blocked.txt
 $(SPARE_BLOCKED): $(METAL_PATCH_DIR)/patch.json
 	: > $@
 
-$(METAL_PATCH_DIR)/metal_edits.tcl: $(METAL_PATCH_DIR)/patch_mapped.v $(METAL_PATCH_DIR)/patch.json scripts/spare_assign.py $(SPARE_BLOCKED)
+$(METAL_PATCH_DIR)/metal_edits.tcl: $(METAL_PATCH_DIR)/patch_mapped.v $(METAL_PATCH_DIR)/patch.json scripts/spare_assign.py $(SPARE_BLOCKED) \
+		$(METAL_PATCH_DIR)/metal_timing.tsv
 	python3 scripts/spare_assign.py --mapped $(METAL_PATCH_DIR)/patch_mapped.v --changes $(METAL_PATCH_DIR)/patch.json \
 		--def build/hist_top/final.def --max-distance $(SPARE_REACH) --exclude $(SPARE_BLOCKED) --relaxed '$(SPARE_RELAXED)' \
+		--timing $(METAL_PATCH_DIR)/metal_timing.tsv \
 		--edits $@ --report $(METAL_PATCH_DIR)/spare_assign.rpt \
 		> $(METAL_PATCH_DIR)/spare_assign.log 2>&1 || { cat $(METAL_PATCH_DIR)/spare_assign.log; exit 1; }
 	@tail -1 $(METAL_PATCH_DIR)/spare_assign.log
@@ -369,6 +381,13 @@ metal-patch-case: build/hist_top/final.odb $(METAL_PATCH_DIR)/patch_mapped.v scr
 	@while read -r line; do grep -qF "$$line" build/metal_patch_case/unchanged.log \
 		|| { echo "unchanged netlist: '$$line' not reported"; exit 1; }; done < $(METAL_PATCH_CASE)/unchanged.expected
 	@echo "unchanged netlist: caught"
+	! python3 scripts/metal_patch.py --frozen build/hist_top/final.v --patched $(METAL_PATCH_DIR)/synth.v \
+		--def build/hist_top/final.def --held-layers $(METAL_HELD_LAYERS) $(foreach lib,$(METAL_LIBS),--lib $(lib)) \
+		--retries 0 --verilog build/metal_patch_case/no_retry.v --changes build/metal_patch_case/no_retry.json \
+		> build/metal_patch_case/no_retry.log 2>&1
+	@while read -r line; do grep -qF "$$line" build/metal_patch_case/no_retry.log \
+		|| { echo "no retry: '$$line' not reported"; exit 1; }; done < $(METAL_PATCH_CASE)/no_retry.expected
+	@echo "final proof failing without a retry: caught"
 	! python3 scripts/spare_assign.py --mapped $(METAL_PATCH_DIR)/patch_mapped.v --changes $(METAL_PATCH_DIR)/patch.json \
 		--def build/hist_top/final.def --max-distance 150 --edits build/metal_patch_case/edits.tcl \
 		--report build/metal_patch_case/assign.rpt > build/metal_patch_case/reach_150.log 2>&1

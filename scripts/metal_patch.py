@@ -5,15 +5,23 @@ Every register input, macro input and output port of the routed netlist is
 compared with the patched synthesis by an SMT solver, over all register states
 and inputs. The solver's patterns for the points that differ seed a set of
 simulation patterns. We then look, among the nets that feed those points, for
-a net whose loads can all take a new function that mends its points and keeps
-every other point as it was (rectification). The new function is an existing
-net or its complement, a gate of the old net and an existing net, such a gate
-of a two-input gate, or a cone of the patched synthesis cut where its nets
-equal existing ones. Registers that only the patched RTL has become spare
-flops, with their input cones from the patched synthesis. Nets with wires on
-held layers are left alone. At the end the solver proves every point of the
-rectified netlist equal to the patched synthesis; the equivalence check of the
-ECO's layout against the patched RTL still has the last word.
+a net whose loads can all take a new function that mends some of its points
+and keeps every point that is right as it was (rectification); a point that
+differs and cannot be mended with them is left to a later round. The new
+function is an existing net or its complement, a gate of the old net and an
+existing net, such a gate of a two-input gate, or a cone of the patched
+synthesis cut where its nets equal existing ones. Where the routed top's
+timing is given, a function that would make its net later than the net's
+setup slack allows is taken only when no candidate stays within its slack,
+and each rectification spends the delay it adds from the slack of the nets
+behind it, so that two rectifications on one path do not both count on the
+whole slack. Registers that only the patched RTL has become spare flops, with
+their input cones from the patched synthesis. Nets with wires on held layers
+are left alone. At the end the solver proves every point of the rectified
+netlist equal to the patched synthesis. Where it finds a point that still
+differs, its pattern seeds a further set of patterns and the search starts
+again from the routed netlist, a few times at most. The equivalence check of
+the ECO's layout against the patched RTL still has the last word.
 
 The result is a small Verilog module of the new logic over existing nets,
 which synthesis maps onto the spare cells' kinds, and a JSON file of the
@@ -23,6 +31,8 @@ loads that move to its outputs.
 import argparse
 import ast
 import json
+import math
+import os
 import re
 import subprocess
 import sys
@@ -308,6 +318,9 @@ parser.add_argument("--depth", type=int, default=10, help="levels searched behin
 parser.add_argument("--verilog", required=True, help="the new logic, to be mapped onto spares")
 parser.add_argument("--changes", required=True, help="JSON: moved loads, new registers, inputs")
 parser.add_argument("--seed", type=int, default=1)
+parser.add_argument("--timing", help="TSV of each net's arrival and setup slack in the routed top")
+parser.add_argument("--retries", type=int, default=3, help="searches again with the final proof's patterns")
+parser.add_argument("--proof-patterns", help="JSON of the patterns of earlier final proofs (written by a retry)")
 parser.add_argument("--def", dest="def_file", help="routed DEF: nets with wires on held layers are left alone")
 parser.add_argument("--held-layers", default="Metal5,Via4,TopVia1,TopMetal1,TopVia2,TopMetal2")
 parser.add_argument("--ignore", default=r"^scan_out\[", help="output ports that only the layout drives")
@@ -544,7 +557,23 @@ if seeds:
         words.append(make_word(matrix))
 elif not added:
     fail("no point differs: the patch changes nothing that this search can see")
-print(f"patterns: {len(words)} words of {WIDTH}, seeded by {len(seeds)} points that differ")
+# A retry adds a word for each earlier final proof, grown the same way from the
+# patterns on which its points still differed.
+earlier = json.load(open(args.proof_patterns)) if args.proof_patterns else []
+for proof in earlier:
+    proof_seeds = [{tuple(key): value for key, value in pattern} for pattern in proof]
+    matrix = generator.integers(0, 2, (len(sources), WIDTH)).astype(numpy.uint8)
+    chosen = generator.integers(0, len(proof_seeds), WIDTH)
+    for column, seed_index in enumerate(chosen):
+        for key, value in proof_seeds[seed_index].items():
+            if key in source_index:
+                matrix[source_index[key], column] = value
+    flips = generator.random((len(sources), WIDTH)) < 1 / 16
+    keep_first = numpy.zeros(WIDTH, dtype=bool)
+    keep_first[::4] = True
+    words.append(make_word(numpy.where(flips & ~keep_first, 1 - matrix, matrix)))
+print(f"patterns: {len(words)} words of {WIDTH}, seeded by {len(seeds)} points that differ"
+      + (f" and {len(earlier)} earlier final proofs" if earlier else ""))
 
 # netlist under repair
 # New gates live in the routed netlist's model as cells named eco_*, so that
@@ -654,17 +683,45 @@ def copy_cone(net, frozen_values, table, complements, built):
     return output
 
 
+# Timing of the routed top
+# Each net's latest arrival and worst setup slack over every mode at the slow
+# corner. A rectification that makes a net later than its slack allows is
+# taken only where no other stays within its slack. A spare is far from the
+# logic it joins, so each level of new gates is taken to cost SPARE_LEVEL ns,
+# a tap on an existing net TAP ns and the slower edges behind a moved load
+# SLEW ns, and a copied cone, which synthesis maps again, at most CONE_LEVELS
+# levels after its latest input, as the first layouts of release 2.2 measured
+# them (three spares of 0.50 to 0.69 ns after the latest input of a cone).
+SPARE_LEVEL, TAP, SLEW, MARGIN = 0.65, 0.25, 0.3, 0.2
+SEARCHED = 200
+CONE_LEVELS = 3
+ARRIVAL, SLACK = {}, {}
+if args.timing:
+    for line in open(args.timing):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 4:
+            fail(f"timing line not understood: {line.strip()}")
+        name = fields[0].replace("\\", "")
+        ARRIVAL[name] = 0.0 if "inf" in fields[2].lower() else float(fields[2])
+        SLACK[name] = math.inf if "inf" in fields[3].lower() else float(fields[3])
+    missing = [net for net in frozen.driver if net not in ARRIVAL and not frozen.source_key(net)]
+    print(f"timing: {len(ARRIVAL)} nets, {len(missing)} driven nets without timing")
+
+
+def arrival_of(net):
+    return ARRIVAL.get(net, 0.0)
+
+
 class Lookup:
-    """Nets by signature, leaving out those that a rectification changes."""
+    """Nets by signature, leaving out those that a rectification changes, the
+    earliest first."""
 
     def __init__(self, full, exclude):
         self.full, self.exclude = full, exclude
 
     def get(self, signature):
-        for net in self.full.get(signature, ()):
-            if net not in self.exclude:
-                return net
-        return None
+        found = [net for net in self.full.get(signature, ()) if net not in self.exclude]
+        return min(found, key=lambda net: (arrival_of(net), net)) if found else None
 
     def __contains__(self, signature):
         return self.get(signature) is not None
@@ -713,7 +770,9 @@ def point_nets():
 
 
 def try_point(net, values_list, points_by_net, differ_keys):
-    """Can every load of net take a new value that mends what it reaches?"""
+    """Can the loads of net take a new value that mends some of the points it
+    reaches and keeps every point that is right now? A point that differs
+    and cannot be mended together with those is left to a later round."""
     cells = frozen.fanout_cells(net)
     if len(cells) > 4000:
         return None
@@ -723,31 +782,73 @@ def try_point(net, values_list, points_by_net, differ_keys):
         for pin, out in pins.items():
             if is_output(master, pin):
                 reached.update(points_by_net.get(out, ()))
-    mended = reached & differ_keys
-    if not mended:
+    if not reached & differ_keys:
         return None
-    required, care = [], []
+    good = defaultdict(list)
     for values, wanted in zip(values_list, patched_values):
-        ok = []
+        trials = []
         for forced in (0, MASK):
             trial = ChainMap({net: forced}, values)
             for name in cells:
                 frozen.evaluate_cell(name, trial)
-            good = MASK
-            for key in reached:
-                frozen_net, patched_net = compared[key]
-                good &= MASK ^ (trial.get(frozen_net, 0) ^ wanted.get(patched_net, 0))
-            ok.append(good)
-        if (ok[0] | ok[1]) != MASK:
-            return None
-        required.append(MASK ^ ok[0])
-        care.append(MASK ^ (ok[0] & ok[1]))
+            trials.append(trial)
+        for key in reached:
+            frozen_net, patched_net = compared[key]
+            target = wanted.get(patched_net, 0)
+            good[key].append(tuple(MASK ^ (trial.get(frozen_net, 0) ^ target) for trial in trials))
+
+    def allowed(keys):
+        ok = [[MASK, MASK] for _ in values_list]
+        for key in keys:
+            for word, pair in enumerate(good[key]):
+                ok[word][0] &= pair[0]
+                ok[word][1] &= pair[1]
+        return ok
+
+    def fits(ok):
+        return all((zero | one) == MASK for zero, one in ok)
+
+    keep = reached - differ_keys
+    kept = allowed(keep)
+    if not fits(kept):
+        return None
+    mended = set()
+    # the points that differ, those mended by most patterns' freedom first
+    for key in sorted(reached & differ_keys, key=str):
+        trial = allowed(keep | mended | {key})
+        if fits(trial):
+            mended.add(key)
+    if not mended:
+        return None
     behind = set()
     for name in cells:
         master, pins = frozen.cells[name]
         behind.update(out for pin, out in pins.items() if is_output(master, pin))
-    return {"net": net, "mended": mended, "required": required, "care": care, "size": len(cells),
-            "behind": behind}
+
+    def with_points(points):
+        ok = allowed(keep | points)
+        return {"net": net, "mended": set(points), "required": [MASK ^ zero for zero, one in ok],
+                "care": [MASK ^ (zero & one) for zero, one in ok], "size": len(cells), "behind": behind,
+                "narrow": with_points}
+
+    return with_points(mended)
+
+
+def narrowed(candidate):
+    """The candidate with fewer points to mend, for when no function mends them
+    all: first without the registers of one or two bits that it reaches, then
+    without each of them in turn. The points left out wait for a later round."""
+    groups = defaultdict(set)
+    for key in candidate["mended"]:
+        groups[re.sub(r"\[\d+\]", "[]", key[0])].add(key)
+    small = sorted(group for group, keys in groups.items() if len(keys) <= 2)
+    if len(groups) < 2 or not small:
+        return
+    rest = set().union(*(keys for group, keys in groups.items() if group not in small))
+    if rest:
+        yield candidate["narrow"](rest)
+    for group in small:
+        yield candidate["narrow"](candidate["mended"] - groups[group])
 
 
 def matches(signature, required, care):
@@ -835,6 +936,81 @@ def find_function(candidate, values_list):
     return best
 
 
+def patched_cone_arrival(net, table, complements, memo=None):
+    """When a copy of the patched cone of net would arrive, in ns, with its
+    latest input: synthesis maps the copy again, so no input is taken to pass
+    more than CONE_LEVELS levels of it."""
+    memo = {} if memo is None else memo
+    if net in memo:
+        return memo[net]
+    signature = tuple(values.get(net, 0) for values in patched_values)
+    if signature in table:
+        start = arrival_of(table[signature]) + TAP
+        memo[net] = (start, start)
+    elif signature in complements:
+        start = arrival_of(complements[signature]) + TAP
+        memo[net] = (start + SPARE_LEVEL, start)
+    elif net not in patched.driver or patched.source_key(net) is not None:
+        memo[net] = (0.0, 0.0)
+    else:
+        name, _ = patched.driver[net]
+        master, pins = patched.cells[name]
+        inputs = [patched_cone_arrival(n, table, complements, memo)
+                  for p, n in pins.items() if not is_output(master, p)] or [(0.0, 0.0)]
+        latest = max(start for _, start in inputs)
+        memo[net] = (min(SPARE_LEVEL + max(value for value, _ in inputs), latest + CONE_LEVELS * SPARE_LEVEL),
+                     latest)
+    return memo[net]
+
+
+def new_arrival(candidate, function):
+    """When the new function of the candidate net would arrive, in ns."""
+    net = candidate["net"]
+    kind = function[0]
+    if kind == "wire":
+        return arrival_of(function[1]) + TAP
+    if kind == "inverted":
+        return arrival_of(function[1]) + TAP + SPARE_LEVEL
+    if kind == "pair":
+        outer, inner, first, second = function[1]
+        inner_arrival = SPARE_LEVEL + max(arrival_of(first[0]) + TAP + SPARE_LEVEL * first[1],
+                                          arrival_of(second[0]) + TAP + SPARE_LEVEL * second[1])
+        return SPARE_LEVEL + max(arrival_of(net) + TAP, inner_arrival)
+    if kind == "cone":
+        return patched_cone_arrival(function[1], *candidate["tables"])[0]
+    operation, other, _, invert = function
+    return SPARE_LEVEL + max(arrival_of(net) + TAP, arrival_of(other) + TAP + SPARE_LEVEL * invert)
+
+
+def lateness(candidate, function):
+    """How much later the candidate net's loads would see their signal, and
+    whether that stays within the net's slack."""
+    net = candidate["net"]
+    late = max(0.0, new_arrival(candidate, function) - arrival_of(net) + SLEW)
+    return late, late <= SLACK.get(net, math.inf) - MARGIN
+
+
+def charge(net, replacement, late, before):
+    """Books a rectification's delay: the new nets get their arrivals, and every
+    net behind the moved loads loses the delay from its slack."""
+    for name in [cell for cell in new_cells if cell not in before]:
+        master, pins = new_cells[name]
+        start = max((arrival_of(n) + (0.0 if n.startswith("eco_") else TAP)
+                     for p, n in pins.items() if not is_output(master, p)), default=0.0)
+        for p, n in pins.items():
+            if is_output(master, p):
+                ARRIVAL[n] = start + SPARE_LEVEL
+                SLACK[n] = SLACK.get(net, math.inf) - late
+    ARRIVAL[replacement] = arrival_of(net) + late
+    SLACK[replacement] = SLACK.get(net, math.inf) - late
+    for name in frozen.fanout_cells(replacement):
+        master, pins = frozen.cells[name]
+        for p, n in pins.items():
+            if is_output(master, p):
+                ARRIVAL[n] = arrival_of(n) + late
+                SLACK[n] = SLACK.get(n, math.inf) - late
+
+
 def patched_cone_size(net, table, complements, seen=None, limit=60):
     seen = set() if seen is None else seen
     signature = tuple(values.get(net, 0) for values in patched_values)
@@ -910,19 +1086,36 @@ for round_number in range(1, 40):
     if not found:
         fail(f"no net mends any of {sorted(differ_keys)[:8]}")
     found.sort(key=lambda c: (-len(c["mended"]), c["size"]))
+    # The twelve that mend most, and further ones in the same order while none
+    # of those stays within its slack
     best = None
-    for candidate in found[:12]:
+    for index, candidate in enumerate(found[:SEARCHED]):
+        if index >= 12 and best is not None and not best[0][0]:
+            break
         function = find_function(candidate, values_list)
         if function is None or (function[0] == "cone" and function[2] >= 1000):
+            function = None
+            for variant in narrowed(candidate):
+                function = find_function(variant, values_list)
+                if function is not None and not (function[0] == "cone" and function[2] >= 1000):
+                    candidate = variant
+                    break
+                function = None
+        if function is None:
             continue
         cost = function[2]
-        score = (-len(candidate["mended"]), cost)
+        late, fits_slack = lateness(candidate, function)
+        score = (not fits_slack, -len(candidate["mended"]), cost, late)
         if best is None or score < best[0]:
             best = (score, candidate, function)
     if best is None:
         fail(f"no function found for the nets that mend {sorted(differ_keys)[:8]}")
-    _, candidate, function = best
+    score, candidate, function = best
     net = candidate["net"]
+    late = score[3]
+    before = set(new_cells)
+    if score[0]:
+        print(f"round {round_number}: {net} gets {late:.2f} ns later, over its slack of {SLACK.get(net, math.inf):.2f} ns")
 
     if function[0] == "wire":
         replacement = function[1]
@@ -945,17 +1138,18 @@ for round_number in range(1, 40):
         cell = add_cell(OPERATIONS[outer][1], {"A": net, "B": inner_net, "X": replacement})
         move_loads(net, replacement, {cell})
         frozen.index()
+        charge(net, replacement, late, before)
         print(f"round {round_number}: {net} -> {outer}({net}, {inner}({'~' if first[1] else ''}{first[0]}, "
-              f"{'~' if second[1] else ''}{second[0]})), mends {len(candidate['mended'])} points")
+              f"{'~' if second[1] else ''}{second[0]})), mends {len(candidate['mended'])} points, {late:.2f} ns later")
         continue
     elif function[0] == "cone":
-        before = set(new_cells)
         replacement = copy_cone(function[1], values_list, *candidate["tables"], {})
         # the copied cone may read the old net, and keeps reading it
         move_loads(net, replacement, set(new_cells) - before)
         frozen.index()
+        charge(net, replacement, late, before)
         print(f"round {round_number}: {net} -> cone {function[1]} as {replacement}, "
-              f"mends {len(candidate['mended'])} points")
+              f"mends {len(candidate['mended'])} points, {late:.2f} ns later")
         continue
     else:
         operation, other, _, invert = function
@@ -971,13 +1165,15 @@ for round_number in range(1, 40):
         keep.add(cell)
         move_loads(net, replacement, keep)
         frozen.index()
+        charge(net, replacement, late, before)
         print(f"round {round_number}: {net} -> {operation}({net}, {'~' if invert else ''}{other}), "
-              f"mends {len(candidate['mended'])} points")
+              f"mends {len(candidate['mended'])} points, {late:.2f} ns later")
         continue
     move_loads(net, replacement)
     frozen.index()
+    charge(net, replacement, late, before)
     print(f"round {round_number}: {net} -> {function[0]} {function[1]} as {replacement}, "
-          f"mends {len(candidate['mended'])} points")
+          f"mends {len(candidate['mended'])} points, {late:.2f} ns later")
 else:
     fail("no convergence after 40 rounds")
 
@@ -991,8 +1187,18 @@ for name, register in new_registers.items():
         key = (name, pin)
         compared[key] = (net, register["pins"][pin])
 left = smt_compare(lambda key: compared[key][0], sorted(compared))
+if left and len(earlier) < args.retries:
+    print(f"proof: the patched netlist still differs at {sorted(left)[:8]}; searching again with its patterns")
+    earlier.append([[[list(key), value] for key, value in pattern.items()] for pattern in left.values()])
+    path = args.changes + ".proofs.json"
+    with open(path, "w") as handle:
+        json.dump(earlier, handle)
+    sys.stdout.flush()
+    argv = [arg for index, arg in enumerate(sys.argv) if arg != "--proof-patterns"
+            and (index == 0 or sys.argv[index - 1] != "--proof-patterns")]
+    os.execv(sys.executable, [sys.executable] + argv + ["--proof-patterns", path])
 if left:
-    fail(f"the patched netlist still differs at {sorted(left)[:8]}")
+    fail(f"the patched netlist still differs at {sorted(left)[:8]} after {len(earlier)} retries")
 print(f"proved: all {len(compared)} points equal the patched synthesis")
 
 # the patch

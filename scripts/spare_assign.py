@@ -11,6 +11,7 @@ of the flop's own group whose input already sits on the group's tie-low net.
 """
 
 import argparse
+import functools
 import json
 import math
 import random
@@ -75,6 +76,9 @@ parser.add_argument("--relaxed", default="", help="loads on a slow clock, whose 
 parser.add_argument("--attempts", type=int, default=400, help="orders tried before giving up")
 parser.add_argument("--swaps", type=int, default=60000, help="trial moves that may shorten the wiring")
 parser.add_argument("--exclude", default="", help="file of spare instances not to use")
+parser.add_argument("--max-fanout", type=int, default=8, help="the kit's fanout limit, which taps must keep")
+parser.add_argument("--buffered-loads", type=int, default=4, help="moved loads above which a buffer drives them")
+parser.add_argument("--timing", help="TSV of each net's arrival and setup slack in the routed top")
 parser.add_argument("--edits", required=True)
 parser.add_argument("--report", required=True)
 args = parser.parse_args()
@@ -140,6 +144,60 @@ all_loads = [places[instance][1:] for loads in output_loads.values() for instanc
 if not all_loads:
     fail("the patch moves no load")
 centre = (sum(x for x, _ in all_loads) / len(all_loads), sum(y for _, y in all_loads) / len(all_loads))
+
+# Taps within the fanout limit
+# An existing net that the patch reads from several gates would take a load
+# for each. Where that goes over the limit, one spare buffer taps the net and
+# drives the gates instead.
+def drivers_on(net):
+    return sum(1 for instance, pin in nets.get(net, ()) if instance != "PIN" and pin in OUTPUT_PINS)
+
+
+moved_away = defaultdict(int)
+for move in changes["moves"]:
+    moved_away[database_name(move["from"])] += len(move["loads"])
+for port, net in sorted(inputs.items()):
+    if net.startswith("eco_q_"):
+        continue
+    readers = [(gate, pin) for gate, (master, pins) in gates.items() for pin, signal in pins.items()
+               if signal == port and pin not in OUTPUT_PINS]
+    loads = len(nets.get(net, ())) - drivers_on(net) - moved_away[net] + len(readers)
+    if len(readers) > 1 and loads > args.max_fanout:
+        buffered = f"{port}_tap"
+        for gate, pin in readers:
+            gates[gate][1][pin] = buffered
+        gates[f"tap_{port}"] = ("sg13g2_buf_2", {"A": port, "X": buffered})
+        print(f"tap buffer on {net}: {loads} loads with {len(readers)} patch gates, {args.max_fanout} at most")
+
+# Outputs with many loads
+# Every spare gate is of the weakest size, so an output that takes more than
+# four loads is driven through a spare buffer.
+for port, net in sorted(outputs.items()):
+    loads = moves_by_output.get(net, [])
+    drivers = [gate for gate, (master, pins) in gates.items()
+               if any(pin in OUTPUT_PINS and signal == port for pin, signal in pins.items())]
+    if len(loads) > args.buffered_loads and len(drivers) == 1 and gates[drivers[0]][0] != "sg13g2_buf_2":
+        master, pins = gates[drivers[0]]
+        inner = f"{port}_drive"
+        for pin, signal in pins.items():
+            if pin in OUTPUT_PINS and signal == port:
+                pins[pin] = inner
+        for gate, (other_master, other_pins) in gates.items():
+            for pin, signal in other_pins.items():
+                if gate != drivers[0] and pin not in OUTPUT_PINS and signal == port:
+                    other_pins[pin] = inner
+        gates[f"drive_{port}"] = ("sg13g2_buf_2", {"A": inner, "X": port})
+        print(f"output buffer for {net}: {len(loads)} loads")
+
+# Setup slack of the existing nets, by which the wiring of gates on tight
+# paths weighs more
+slack = {}
+if args.timing:
+    for line in open(args.timing):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 4:
+            fail(f"timing line not understood: {line.strip()}")
+        slack[fields[0]] = math.inf if "inf" in fields[3].lower() else float(fields[3])
 
 # net of each patch signal in the layout
 layout_net = {}
@@ -378,9 +436,30 @@ def relaxed(signal):
     return bool(args.relaxed) and bool(loads) and all(re.match(args.relaxed, load) for load in loads)
 
 
+def signal_slack(signal):
+    """The least slack of the existing nets at the ends of the gates on signal:
+    the nets they read and the nets whose loads they take."""
+    found = math.inf
+    for gate in signal_gates[signal]:
+        for pin, other in gates[gate][1].items():
+            if other in inputs:
+                found = min(found, slack.get(inputs[other], math.inf))
+            if other in outputs:
+                for move in changes["moves"]:
+                    if database_name(move["to"]) == outputs[other]:
+                        found = min(found, slack.get(database_name(move["from"]), math.inf))
+    return found
+
+
+@functools.lru_cache(maxsize=None)
 def signal_weight(signal):
     weight = max((level_in(g) + level_out(g) - 1 for g in signal_gates[signal]), default=1) ** 2
+    # A net on a path with little slack left weighs up to nine times more.
+    weight *= 1.0 + 4.0 * min(2.0, max(0.0, TIGHT - signal_slack(signal)))
     return weight / 20.0 if relaxed(signal) else weight
+
+
+TIGHT = 4.0
 
 
 def signal_points(signal, where):

@@ -11,7 +11,7 @@ parser.add_argument("--report", required=True, help="the router's violation repo
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", required=True, help="the cells' LEF, for their sizes")
 parser.add_argument("--edits", required=True)
-parser.add_argument("--margin", type=float, default=1.0, help="um around each cell")
+parser.add_argument("--margin", type=float, default=0.3, help="um around each cell")
 args = parser.parse_args()
 
 text = open(args.def_file).read()
