@@ -41,7 +41,7 @@ def read_def(path):
     places = {}
     section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     for name, master, x, y in re.findall(
-            r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", section, re.M):
+            r"^\s*-\s+(\S+)\s+(\S+)\s[^;]*?\+\s*(?:PLACED|FIXED|FIRM)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", section, re.M):
         places[name] = (master, int(x) / units, int(y) / units)
     nets = {}
     section = text[text.index("\nNETS"):text.index("END NETS")]

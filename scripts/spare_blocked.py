@@ -18,7 +18,7 @@ text = open(args.def_file).read()
 units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 places = {name: (master, int(x) / units, int(y) / units) for name, master, x, y in
-          re.findall(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", section, re.M)}
+          re.findall(r"^\s*-\s+(\S+)\s+(\S+)\s[^;]*?\+\s*(?:PLACED|FIXED|FIRM)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", section, re.M)}
 sizes = {master: (float(width), float(height)) for master, width, height in
          re.findall(r"^MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", open(args.lef).read(), re.S | re.M)}
 used = set(re.findall(r"\{\{(spare_\S+?)\}", open(args.edits).read()))
