@@ -307,19 +307,20 @@ build/hist_top_metal/synth.stamp: FORCE $(METAL_DIR)/sources $(BOX_LIBS_hist_top
 # the patched RTL and proves the rectified netlist equal to it. Synthesis then
 # maps the new logic onto the kinds of the spare mix, and the assignment gives
 # every gate a spare of its kind within reach of all its pins. The spare
-# lattice puts a group within 150 um of every cell, but the 2.1 patch needs
-# more of one kind near the register file than the four nearest groups hold,
-# and it avoids the nets on held layers, so the reach allowed is 250 um and
+# lattice puts a group within 150 um of every cell, but the patch needs more
+# of one kind near the register file than the four nearest groups hold, and
+# it avoids the nets on held layers, so the reach allowed is 250 um and
 # sign-off's timing judges the longer wires.
 METAL_PATCH_DIR := build/hist_top_metal
 METAL_LIBS := $(STDCELL_SLOW) $(SRAM_SLOW) $(BOX_LIBS_hist_top)
 SPARE_KINDS := $(shell awk '/^set spare_mix/,/^}/' flow/hist_top.tcl | grep -o 'sg13g2_[a-z0-9_]*' | grep -v '_df' | paste -sd,)
 SPARE_REACH ?= 250
 # Held layers
-# With Metal5 held too, the patch had to avoid every net with a Metal5 wire,
-# grew to 27 spares, and missed setup by 0.36 ns on the register file's
-# crossing paths in three tries. Two nets of the patch, _01280_ and _08176_,
-# now lose 29 um of Metal5 and are routed below it. The TopMetal layers stay
+# With Metal5 held too, the patch has to avoid every net with a Metal5 wire:
+# in 2.1 it grew to 27 spares and missed setup by 0.36 ns on the register
+# file's crossing paths, and in 2.2 one of its gates found no spare of its
+# kind within reach. Three nets of the patch, _01280_, _07194_ and _08176_,
+# now lose 63 um of Metal5 and are routed below it. The TopMetal layers stay
 # held.
 METAL_HELD_LAYERS := TopVia1,TopMetal1,TopVia2,TopMetal2
 METAL_HELD_FROM := TopMetal1
@@ -595,8 +596,8 @@ $(TOP_VIEW_FILES) &: $(TOP_DIR)/views.stamp
 # final layouts, and the list of masks that differ from the released 2.0 top.
 # The check must pass before the set counts as written.
 HANDOFF_ORDER := hist_top_scan_order.tsv
-# Masks that a revision may change against MASK_BASE. The 2.1 top also
-# changes Metal5 and Via4, the two pending items of signoff/pending.
+# Masks that a revision may change against MASK_BASE. The metal-revised top
+# also changes Metal5 and Via4, the two pending items of signoff/pending.
 HANDOFF_MASKS_hist_top := Metal1,Metal2,Metal3,Metal4,Via1,Via2,Via3
 HANDOFF_MASKS_hist_top_metal := $(HANDOFF_MASKS_hist_top),Via4,Metal5
 MASK_BASE ?= build/hist_top/final.gds

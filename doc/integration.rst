@@ -74,7 +74,7 @@ per corner. ``make handoff`` writes the same views for the top into
 levels, the scan chain map, the spare cell maps, the list of changed masks and
 a SHA256SUMS file. In release 1.2 the top's files came from the ECO'd top's
 database; from 2.0 they come from the top's own database again, since the
-reset clear is in its RTL, and in 2.1 from the metal-revised top's:
+reset clear is in its RTL, and in 2.1 and 2.2 from the metal-revised top's:
 
 ====================================  =============================================
 file                                  content
@@ -159,55 +159,61 @@ the chains and their lengths stay as in ``chain_map.rst``.
 The kit's extraction rules are nominal only, so the slow and fast SPEF files
 hold the same values and the corners differ by the cell libraries.
 
-Release 2.1
------------
+Metal-only releases
+-------------------
 
-Release 2.1 is a metal-only revision of the 2.0 top. Every cell keeps its
-place and orientation, and the fill, pins, outline and partitions are those of
-2.0. The change is built from the top's spare cells, whose inputs come off
-their tie nets and are wired on Metal1 to Metal4 through Via1 to Via3. A spare
-counts as used where an output drives a load or an input other than a flop's
-clock has left its tie nets, which ``scripts/spare_map.py`` reads from the DEF
-alone. The partition is not changed, so its map shows no used spare.
+Releases 2.1 and 2.2 are metal-only revisions of the 2.0 top, and 2.2
+supersedes 2.1: it holds 2.1's refusal of settings writes during a step and
+STATUS[11], and it keeps CTRL.RUN through a refused BIST launch written with
+RUN = 0, which 2.1 cleared. Every cell keeps its place and orientation, and
+the fill, pins, outline and partitions are those of 2.0. The change is built
+from the top's spare cells, whose inputs come off their tie nets and are
+wired on Metal1 to Metal4 through Via1 to Via3. A spare counts as used where
+an output drives a load or an input other than a flop's clock has left its
+tie nets, which ``scripts/spare_map.py`` reads from the DEF alone. The
+partition is not changed, so its map shows no used spare. Release 2.2 uses
+33 of the top's 540 spares, two of them buffers.
 
-``scripts/mask_changes.py`` compares the flattened geometry of the 2.0 and 2.1
-top GDS layer by layer (XOR), with the layer names and numbers read from the
-kit's own layer table, and writes ``mask_changes.tsv``. A layer that is in one
-file only counts as changed, and a layer that the table does not hold stops
-the run. Fill and slit purposes count with their layer's drawing. Pin, text
-and marker purposes are not masks and are listed apart, after the masks. Only
-polygons are compared, so a changed label does not show. ``make
-mask-changes-case`` shows it finding a moved Metal5 shape and an added Metal2
-shape, and a moved cell instance on the base layers.
+``scripts/mask_changes.py`` compares the flattened geometry of the 2.0 top
+GDS and the revised one layer by layer (XOR), with the layer names and
+numbers read from the kit's own layer table, and writes ``mask_changes.tsv``.
+A layer that is in one file only counts as changed, and a layer that the
+table does not hold stops the run. Fill and slit purposes count with their
+layer's drawing. Pin, text and marker purposes are not masks and are listed
+apart, after the masks. Only polygons are compared, so a changed label does
+not show. ``make mask-changes-case`` shows it finding a moved Metal5 shape
+and an added Metal2 shape, and a moved cell instance on the base layers.
 
-The 2.1 hand-off of the release run on 4d5f836 gave this list (``make
-CHECK_TOP=hist_top_metal handoff``). Metal5 and Via4 change too, where two
-nets of the change lost 29.1 um of Metal5 and two Via4 (``signoff/pending``),
-and every other mask, the base layers and TopVia1 to TopMetal2 included, is
-as in 2.0. The area is that of the XOR of the two layouts.
+The 2.2 hand-off (``make CHECK_TOP=hist_top_metal handoff``) gave this list
+against 2.0. Metal5 and Via4 change too, where two nets of the change lose
+their Metal5 wiring and Via4 (``signoff/pending``), and every other mask,
+the base layers and TopVia1 to TopMetal2 included, is as in 2.0. The area is
+that of the XOR of the two layouts.
 
 ==========  =======  ================  ==========
 mask        layer    differing pieces  area (um2)
 ==========  =======  ================  ==========
-Metal1      8/0      115               8.142
-Via1        19/0     402               4.701
-Metal2      10/0     3,315             455.418
-Via2        29/0     1,542             16.393
-Metal3      30/0     1,362             686.140
-Via3        49/0     230               4.739
-Metal4      50/0     463               414.873
-Via4        66/0     6                 0.217
-Metal5      67/0     9                 5.984
+Metal1      8/0      262               20.212
+Via1        19/0     1,003             7.678
+Metal2      10/0     6,105             840.934
+Via2        29/0     3,393             30.508
+Metal3      30/0     2,279             1,053.554
+Via3        49/0     483               6.775
+Metal4      50/0     678               579.636
+Via4        66/0     10                0.361
+Metal5      67/0     15                12.906
 ==========  =======  ================  ==========
 
-So a chip that takes 2.1 over 2.0 needs nine new masks, Metal1 to Metal5 and
-Via1 to Via4.
+So a chip that takes 2.2 over 2.0 needs nine new masks, Metal1 to Metal5 and
+Via1 to Via4. The 2.2 metals are made from 2.0's, not from 2.1's, and no
+list against 2.1 is made.
 
-The two releases are told apart by the TAP IDCODE, whose version field (bits
-31:28) steps with every metal revision. Release 2.0 reads 32'h1484_9001 and
-2.1 reads 32'h2484_9001 (`TAP register description <tap.rst>`_). The new
-sticky bit STATUS[11] (SETTINGS_REFUSED) is held in a spare flop, which is on
-no scan chain, so the 24 chains keep the lengths of 2.0 in ``chain_map.rst``.
+The releases are told apart by the TAP IDCODE, whose version field (bits
+31:28) steps with every metal revision: 2.0 reads 32'h1484_9001, 2.1
+32'h2484_9001 and 2.2 32'h3484_9001 (`TAP register description <tap.rst>`_).
+The sticky bit STATUS[11] (SETTINGS_REFUSED) is held in a spare flop, which
+is on no scan chain, so the 24 chains keep the lengths of 2.0 in
+``chain_map.rst``.
 
 Layout
 ------

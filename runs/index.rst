@@ -409,3 +409,22 @@ the standard-cell area with scan flops, SRAMs excluded.
      - none in the scratch route
      - 0
      - 367,948 (no cell added)
+   * - `2.2 metal-only change, search and layout tries <metal_2_2.rst>`_
+     - uncommitted, before 8809be9 (tries 1 to 7) and a80e817 (try 8)
+     - hist_top_metal
+     - eight searches, six through routing and finish, 25 to 33 spares
+     - -1.098, -0.430, -0.059, -0.057, then +0.227 and +0.245 (flow's report, func slow)
+     - -4.08 (try 1), one endpoint in tries 4 and 6, 0 from try 7
+     - +0.059 (flow's report)
+     - none in the scratch route
+     - 0 after the blocked spares were left out
+     - 367,948 (no cell added)
+   * - `2.2 candidate <metal_2_2.rst>`_
+     - bd58f0c and later
+     - whole sign-off run with --record, SIGNOFF OPEN on Metal5 and Via4 (pending); 33 spares, 80 nets rerouted
+     - +0.369
+     - 0
+     - +0.059
+     - none in the scratch route
+     - 0
+     - 367,948 (no cell added)

@@ -1,4 +1,4 @@
-# Histogrammer top-level sign-off of release 2.1, a metal-only change of 2.0
+# Histogrammer top-level sign-off of release 2.2, a metal-only change of 2.0
 include = "signoff/hist_top.limits.toml"
 design = "eco/design.json"
 
@@ -16,15 +16,17 @@ gds = "build/hist_top_metal/final.gds"
 start = "build/hist_top/final.def"
 keep = ["base_layers", "clock_tree", "pins", "ports", "outline"]
 layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 2.1 is a metal-only revision made from the 2.0 top's spare cells, with new wiring on Metal1 to Metal4 and Via1 to Via3"
+reason = "release 2.2 is a metal-only revision made from the 2.0 top's spare cells, with new wiring on Metal1 to Metal4 and Via1 to Via3"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
+# The code table's model is the patched bench's, which counts a BIST run only
+# once it has ended
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+model = ["build/metal/tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "hist_part"
@@ -152,7 +154,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The nets that the change must touch, derived in the integration notes
+# The nets that the change must touch: the 80 whose pins the edit changes
+# (runs/metal_2_2.rst)
 [[goal]]
 figure = "nets_rerouted"
-max = 56
+max = 80
