@@ -26,6 +26,101 @@ which the release run below was made.
      - 4d5f836
      - release run, 6,697 s, partition SIGNOFF PASS, 2.1 top SIGNOFF FAIL
        on its two pending frozen items (Metal5, Via4) alone
+   * - 2.2
+     - c4cfd78
+     - release run, 3,448 s, partition SIGNOFF PASS, 2.2 top SIGNOFF FAIL
+       on its two pending frozen items (Metal5, Via4) alone
+
+Release 2.2
+-----------
+
+Release 2.2 is the metal-only change of the 2.0 top that supersedes 2.1
+(``runs/metal_2_2.rst``): 2.1's refusal of settings writes during a step
+and STATUS[11], CTRL.RUN kept through a refused BIST launch written with
+RUN = 0, and the IDCODE at version 3. The partition is 2.0's.
+
+The release run
+~~~~~~~~~~~~~~~
+
+``make signoff THREADS=4 SIGNOFF_THREADS=10 SIGNOFF_RELEASE=--release`` ran
+in one call on a fresh clone of c4cfd78 into an empty build folder with an
+empty HOME, on a machine with 15 cores, beside a CI run for its first 17
+minutes. It rebuilt both 2.0 levels from the locked scripts, made the
+metal-only change (the router's first try blocked two spares, which the
+assignment then left out, as in the candidate), ran every own check on the
+2.2 top and both sign-off runs, and ended after 3,448 s with exit status 2,
+from the 2.2 top's verdict::
+
+   SIGNOFF PASS hist_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SCAN SHIFT PASS: 24 chains, 844 to 845 flops, 1706 cycles
+   NETLIST SIM PASS: run tap from x, 25382 core cycles
+   NETLIST SIM PASS: run tap from random, 25382 core cycles
+   reset_orders: BENCH PASS on build/metal/rtl
+   reset_alone: BENCH PASS on build/metal/rtl
+   FLAT TIMING PASS: 5 modes at the slow corner
+   FLAT TIMING PASS: 5 modes at the fast corner
+   STRICT ANTENNA PASS
+   HANDOFF PASS: 24 files
+   FAIL  frozen       9 of 11 items passed
+         fail layer/Metal5: 3 changes: _01280_ (Via4_YX gone from 1516.89 1041.18), _07194_ (...), _08176_ (...)
+   PASS  goals        10 of 10 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF FAIL hist_top_metal (not signed off): 30 passed; failed: frozen; not applicable: lock, rebuilt, faults
+
+Under the release bars a pending item counts as a failure, so the 2.2 top
+is not signed off: every check passed but the frozen check, which shows only
+the three nets of the pending rows. The own checks on the 2.2 top all passed,
+on the 2.2 sources where they take sources: floorplan and grid, spares (33
+used, 507 left), scan shift, the 2.2 bench runs on the patched RTL and on the
+2.2 netlist and their failure on the 2.0 netlist, the patch and edit bad
+cases, four-state on the patched RTL and on the netlists with the bad case
+on the patched RTL, the whole-netlist runs from X and from a random start
+with the planted-fault case, the reset-order runs on the patched RTL and
+testbench with their bad case, flat timing (+0.245 ns setup at slow, +0.059
+ns hold at fast), strict antenna and the hand-off. The layout is the
+candidate's, byte for byte in its DEF, and so is the mask list.
+
+2.1 and 2.2 side by side
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both columns are release runs (4d5f836 and c4cfd78).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.1
+     - 2.2
+   * - setup, partition / top / flat
+     - +0.399 / +0.968 / +0.394 ns
+     - +0.399 / +0.369 / +0.245 ns
+   * - hold, partition / top / flat
+     - +0.107 / +0.059 / +0.059 ns
+     - +0.107 / +0.059 / +0.059 ns
+   * - IR drop, top (worst rail)
+     - 0.656%
+     - 0.656%
+   * - power, top
+     - 157.40 mW
+     - 157.40 mW
+   * - spares used, left at the top
+     - 22, 518
+     - 33, 507
+   * - nets rerouted
+     - 55 (bound 56)
+     - 80 (bound 80)
+   * - masks changed against 2.0
+     - Metal1 to Metal5, Via1 to Via4 (9)
+     - Metal1 to Metal5, Via1 to Via4 (9)
+   * - Metal5 lost, pending
+     - 29.1 um on 2 nets, 2 Via4
+     - 63.1 um on 3 nets, 3 Via4
+   * - DRC, LVS, antenna, strict antenna
+     - 0, pass, 0, pass
+     - 0, pass, 0, pass
+   * - sign-off
+     - partition PASS; top FAIL on the pending Metal5 and Via4 items
+     - partition PASS; top FAIL on the pending Metal5 and Via4 items
 
 Release 2.1
 -----------
