@@ -113,17 +113,18 @@ entry pointer, so shot k of the run uses entry k mod 256, and later steps of
 the same run continue the count. RUN cleared and set again before the
 readout ends continues the run and its count. The first ``fire_shot`` comes
 6 cycles after the step starts, so with RUN stored before READY and
-ARM_SETTLE at 0 it comes 523 cycles after ``core_rst_n`` rises. Shots follow
-every P cycles, STEP_SHOTS of them (0 acts as 1). STATUS.RUNNING is 1 from
-the start of the step until its readout starts.
+ARM_SETTLE at 0 it comes 523 cycles after ``core_rst_n`` rises, or 524 when
+the first fetch waits for a code-table access (section Where requests meet).
+Shots follow every P cycles, STEP_SHOTS of them (0 acts as 1).
+STATUS.RUNNING is 1 from the start of the step until its readout starts.
 
 After the last shot's period, the sequencer waits until all partitions and
 crossing registers have been empty for 8 consecutive cycles and then starts
 the readout, with STATUS.READOUT at 1 until the cycle after the last beat is
 accepted. With nothing in flight the first beat comes 13 cycles after the
-end of the last shot's period, and later while hits drain. If RUN is still
-1, the next step's first ``fire_shot`` comes 8 cycles after the last beat is
-accepted.
+end of the last shot's period or 208 cycles after its ``fire_shot``,
+whichever is later, and later while hits drain. If RUN is still 1, the next
+step's first ``fire_shot`` comes 8 cycles after the last beat is accepted.
 Clearing RUN lets the current step finish, shots and readout, and then the
 block stays idle.
 
