@@ -25,9 +25,11 @@ env LEVEL=hist_top BUILD_DIR=$1 THREADS=$(THREADS) $(SDC_ENV_hist_top) $4 \
 endef
 
 # The scratch session of the routing step holds every other net as special
-# wiring and writes it without wires, so only the router's count is judged.
+# wiring and writes it without wires. The markers that its cut anchor wires
+# leave count in its route_violations state, so scripts/route_markers.py
+# judges its report in place of a record check (README.rst).
 RECORD_CHECKS_metal_edit :=
-RECORD_CHECKS_metal_route := route_violations
+RECORD_CHECKS_metal_route :=
 RECORD_CHECKS_metal_finish := placement routed route_violations antennas setup hold
 
 # Synthesis of the metal-only patch onto the spare mix's kinds
