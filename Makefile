@@ -316,14 +316,14 @@ METAL_LIBS := $(STDCELL_SLOW) $(SRAM_SLOW) $(BOX_LIBS_hist_top)
 SPARE_KINDS := $(shell awk '/^set spare_mix/,/^}/' flow/hist_top.tcl | grep -o 'sg13g2_[a-z0-9_]*' | grep -v '_df' | paste -sd,)
 SPARE_REACH ?= 250
 # Held layers
-# With Metal5 held too, the patch has to avoid every net with a Metal5 wire:
-# in 2.1 it grew to 27 spares and missed setup by 0.36 ns on the register
-# file's crossing paths, and in 2.2 one of its gates found no spare of its
-# kind within reach. Three nets of the patch, _01280_, _07194_ and _08176_,
-# now lose 63 um of Metal5 and are routed below it. The TopMetal layers stay
-# held.
+# No mask from Metal5 up may change. The search leaves the nets with wires on
+# the TopMetal layers alone. A net with Metal5 wires may gain pins, since the
+# edit step keeps the wires of a net that only gains pins and the router adds
+# a branch below Metal5; the edit step refuses any edit that would take
+# such a net's wires off. The 2.2 patch taps three such nets, _01280_,
+# _07194_ and _08176_.
 METAL_HELD_LAYERS := TopVia1,TopMetal1,TopVia2,TopMetal2
-METAL_HELD_FROM := TopMetal1
+METAL_HELD_FROM := Metal5
 export METAL_HELD_FROM
 # The TAP runs on a 50 ns clock, so its patch nets leave the near spares to
 # the core_clk ones.
@@ -456,10 +456,13 @@ eco: build/hist_top_eco/final.odb
 # Metal-only change of the routed top
 # The edit list moves spare cells' pins, and loads onto spares, to other nets.
 # The first step applies it to the 2.0 top's database and takes the wires off
-# every net whose pins changed. The second routes those nets on Metal1 to
+# every net that loses a pin or is new. A net that only gains pins keeps its
+# wires, and is tapped. The second step routes the other nets on Metal1 to
 # Metal4 in a scratch session that holds every other net as special wiring,
-# the splice puts their wires into the patched DEF, and the finish writes the
-# layout, netlist and parasitics from that. The released layouts are only
+# and a branch from each tapped net's kept wire nearest to its new pins; the
+# router's report is judged after it. The splice puts the wires into the
+# patched DEF, adding each branch to its net's kept wires, and the finish
+# writes the layout, netlist and parasitics from that. The released layouts are only
 # read, so they are hashed into the stamps but are no prerequisites, and
 # make never rebuilds them from here. METAL_BUILD, a folder directly under
 # build, and METAL_EDITS may point a test run elsewhere.
@@ -477,14 +480,22 @@ $(METAL_BUILD)/metal_edit.def: $(METAL_BUILD)/metal_edit.stamp
 	$(call metal_step,$(METAL_BUILD),eco/metal_edit.tcl,metal_edit,METAL_START=$(METAL_START) METAL_EDITS=$(METAL_EDITS))
 
 $(METAL_BUILD)/metal_route.stamp: $(METAL_BUILD)/metal_edit.def FORCE
-	$(call stamp,$< $(METAL_BUILD)/metal_touched.txt eco/metal_route.tcl $(FLOW_SHARED_hist_top) $(PART_LEF),$(THREADS))
+	$(call stamp,$< $(METAL_BUILD)/metal_touched.txt $(METAL_BUILD)/metal_tapped.txt eco/metal_route.tcl \
+		scripts/route_markers.py $(FLOW_SHARED_hist_top) $(PART_LEF),$(THREADS))
 
 $(METAL_BUILD)/metal_route.def: $(METAL_BUILD)/metal_route.stamp
+	rm -f $(METAL_BUILD)/metal_route_counted.rpt
 	$(call metal_step,$(METAL_BUILD),eco/metal_route.tcl,metal_route)
+	$(call route_markers,$(METAL_BUILD),$(METAL_BUILD)/metal_taps.txt) || { rm -f $@; exit 1; }
+
+# $1 routing step's folder, $2 branch list
+route_markers = python3 scripts/route_markers.py --report $1/metal_route_drc.rpt --taps $2 --log $1/metal_route.log \
+	--output $1/metal_route_counted.rpt
 
 $(METAL_BUILD)/metal_splice.def: $(METAL_BUILD)/metal_route.def scripts/def_splice.py
 	python3 scripts/def_splice.py --patched $(METAL_BUILD)/metal_edit.def --scratch $< \
-		--touched $(METAL_BUILD)/metal_touched.txt $(foreach lef,$(METAL_LEFS),--lef $(lef)) --output $@ \
+		--touched $(METAL_BUILD)/metal_touched.txt --tapped $(METAL_BUILD)/metal_tapped.txt --taps $(METAL_BUILD)/metal_taps.txt \
+		$(foreach lef,$(METAL_LEFS),--lef $(lef)) --output $@ \
 		> $(METAL_BUILD)/metal_splice.log 2>&1 || { cat $(METAL_BUILD)/metal_splice.log; exit 1; }
 	@cat $(METAL_BUILD)/metal_splice.log
 
@@ -498,7 +509,8 @@ $(METAL_BUILD)/final.odb: $(METAL_BUILD)/metal_finish.stamp
 metal-route-loop: $(SPARE_BLOCKED)
 	@for attempt in 1 2 3 4 5; do \
 		if $(MAKE) --no-print-directory $(METAL_BUILD)/metal_route.def; then exit 0; fi; \
-		python3 scripts/spare_blocked.py --report $(METAL_BUILD)/metal_route_drc.rpt --def build/hist_top/final.def \
+		test -f $(METAL_BUILD)/metal_route_counted.rpt || exit 1; \
+		python3 scripts/spare_blocked.py --report $(METAL_BUILD)/metal_route_counted.rpt --def build/hist_top/final.def \
 			--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --edits $(METAL_EDITS) > $(METAL_BUILD)/spare_blocked.new || exit 1; \
 		cat $(METAL_BUILD)/spare_blocked.new >> $(SPARE_BLOCKED); echo "blocked spares:"; cat $(METAL_BUILD)/spare_blocked.new; \
 	done; exit 1
@@ -514,18 +526,23 @@ $(METAL_BUILD)/route.odb: $(METAL_BUILD)/final.odb
 	$(foreach corner,slow fast,cp $(METAL_BUILD)/final_$(corner).spef $(METAL_BUILD)/route_$(corner).spef$(newline))
 	cp $< $@
 
-# The edit step must refuse an edit on a net with Metal5 wiring, and the
-# splice a net that the router took up to Metal5.
+# The edit step must refuse an edit that takes the wires off a net with wiring
+# on a held layer, and the splice a net that the router took up to Metal5.
+# The two-gate edit taps two nets: its route must pass the marker judgement,
+# which must fail with the anchor wires moved off, as must the splice.
 METAL_CASE := tests/cases/metal_eco
 METAL_CASE_DIR ?= build/metal_eco_case
+# The routing step's folder lies directly under build, as its flow settings
+# want.
+METAL_TAP_CASE_DIR ?= build/metal_eco_tap
 
-metal-eco-case: eco/metal_edit.tcl scripts/def_splice.py
-	@rm -rf $(METAL_CASE_DIR) && mkdir -p $(METAL_CASE_DIR)/held_layer $(METAL_CASE_DIR)/routed_above
+metal-eco-case: eco/metal_edit.tcl eco/metal_route.tcl scripts/def_splice.py scripts/route_markers.py
+	@rm -rf $(METAL_CASE_DIR) $(METAL_TAP_CASE_DIR) && mkdir -p $(METAL_CASE_DIR)/held_layer $(METAL_CASE_DIR)/routed_above
 	! ( $(call metal_step,$(METAL_CASE_DIR)/held_layer,eco/metal_edit.tcl,metal_edit,METAL_START=$(METAL_START) \
 		METAL_EDITS=$(METAL_CASE)/held_layer.tcl) ) > $(METAL_CASE_DIR)/held_layer/make.log 2>&1
 	@while read -r line; do grep -qF "$$line" $(METAL_CASE_DIR)/held_layer/metal_edit.log \
 		|| { echo "held layer: '$$line' not reported"; exit 1; }; done < $(METAL_CASE)/held_layer.expected
-	@echo "edit on a net with Metal5 wiring: caught"
+	@echo "edit taking the wires off a net on a held layer: caught"
 	$(call metal_step,$(METAL_CASE_DIR)/routed_above,eco/metal_edit.tcl,metal_edit,METAL_START=$(METAL_START) \
 		METAL_EDITS=$(METAL_CASE)/two_gates.tcl)
 	sed -f $(METAL_CASE)/routed_above.sed $(METAL_CASE_DIR)/routed_above/metal_edit.def > $(METAL_CASE_DIR)/routed_above/metal_route.def
@@ -537,6 +554,25 @@ metal-eco-case: eco/metal_edit.tcl scripts/def_splice.py
 	@while read -r line; do grep -qF "$$line" $(METAL_CASE_DIR)/routed_above/splice.log \
 		|| { echo "routed above Metal4: '$$line' not reported"; exit 1; }; done < $(METAL_CASE)/routed_above.expected
 	@echo "touched net routed on Metal5: caught"
+	@mkdir -p $(METAL_TAP_CASE_DIR)
+	cp $(foreach file,metal_edit.def metal_touched.txt metal_tapped.txt,$(METAL_CASE_DIR)/routed_above/$(file)) \
+		$(METAL_TAP_CASE_DIR)/
+	$(call metal_step,$(METAL_TAP_CASE_DIR),eco/metal_route.tcl,metal_route)
+	$(call route_markers,$(METAL_TAP_CASE_DIR),$(METAL_TAP_CASE_DIR)/metal_taps.txt)
+	awk -f $(METAL_CASE)/shifted_anchors.awk $(METAL_TAP_CASE_DIR)/metal_taps.txt > $(METAL_TAP_CASE_DIR)/shifted_taps.txt
+	! $(call route_markers,$(METAL_TAP_CASE_DIR),$(METAL_TAP_CASE_DIR)/shifted_taps.txt) \
+		> $(METAL_TAP_CASE_DIR)/markers.log 2>&1
+	@while read -r line; do grep -qF "$$line" $(METAL_TAP_CASE_DIR)/markers.log \
+		|| { echo "shifted anchors: '$$line' not reported"; exit 1; }; done < $(METAL_CASE)/shifted_markers.expected
+	@echo "markers away from the anchor wires: caught"
+	! python3 scripts/def_splice.py --patched $(METAL_TAP_CASE_DIR)/metal_edit.def \
+		--scratch $(METAL_TAP_CASE_DIR)/metal_route.def --touched $(METAL_TAP_CASE_DIR)/metal_touched.txt \
+		--tapped $(METAL_TAP_CASE_DIR)/metal_tapped.txt --taps $(METAL_TAP_CASE_DIR)/shifted_taps.txt \
+		$(foreach lef,$(METAL_LEFS),--lef $(lef)) --output $(METAL_TAP_CASE_DIR)/metal_splice.def \
+		> $(METAL_TAP_CASE_DIR)/splice.log 2>&1
+	@while read -r line; do grep -qF "$$line" $(METAL_TAP_CASE_DIR)/splice.log \
+		|| { echo "shifted anchors: '$$line' not reported"; exit 1; }; done < $(METAL_CASE)/shifted_splice.expected
+	@echo "branch off its anchor wire: caught"
 
 # Reset-order runs of the testbench
 # They run on the RTL and testbench of CHECK_TOP, outside the sign-off bench

@@ -54,6 +54,8 @@ set places_before [cell_places]
 set touched {}
 set listed {}
 set created {}
+set lost {}
+set gained [dict create]
 foreach edit $metal_connect {
   if {[llength $edit] != 3} {
     lappend problems "edit '$edit' is not INSTANCE PIN NET"
@@ -102,16 +104,36 @@ foreach edit $metal_connect {
   if {$old ne "NULL"} {
     $iterm disconnect
     lappend touched [$old getName]
+    lappend lost [$old getName]
   }
   $iterm connect $net
   foreach object $held {
     $object setDoNotTouch 1
   }
   lappend touched [$net getName]
+  dict lappend gained [$net getName] [list [$inst getName] $pin_name]
   lappend listed [list [$inst getName] $pin_name]
   puts "METAL EDIT: [$inst getName]/$pin_name from [expr {$old eq "NULL" ? "none" : [$old getName]}] to [$net getName]"
 }
 set touched [lsort -unique $touched]
+
+# tapped nets
+# A net that had wires and only gains pins keeps its wires: the routing step
+# adds a branch to its new pins, and its wiring on held layers stays as it is.
+# Every other touched net loses its wires and is routed again.
+set tapped [dict create]
+dict for {name pins} $gained {
+  if {[lsearch -exact $lost $name] < 0 && [lsearch -exact $created $name] < 0
+      && [[$block findNet $name] getWire] ne "NULL"} {
+    dict set tapped $name $pins
+  }
+}
+set rerouted {}
+foreach name $touched {
+  if {![dict exists $tapped $name]} {
+    lappend rerouted $name
+  }
+}
 
 # connections against the start
 # Only a listed pin may change, and on a cell that is no spare only a listed
@@ -163,7 +185,7 @@ foreach name $touched {
 }
 
 # held layers
-# A touched net loses all its wires before it is routed again on Metal1 to
+# A rerouted net loses all its wires before it is routed again on Metal1 to
 # Metal4, so a wire of its on Metal5 or above would change a held mask.
 set held_from Metal5
 if {[info exists ::env(METAL_HELD_FROM)] && $::env(METAL_HELD_FROM) ne ""} {
@@ -175,7 +197,7 @@ proc micron {value} {
   return [format %.3f [expr {$value / double($dbu)}]]
 }
 set shape [odb::dbShape]
-foreach name $touched {
+foreach name $rerouted {
   set net [$block findNet $name]
   set held_shapes {}
   set wire [$net getWire]
@@ -199,14 +221,17 @@ foreach name $touched {
       }
     }
   }
-  if {[llength [$net getSWires]]} {
-    lappend problems "net $name has special wires"
-  }
   if {[llength $held_shapes]} {
     lappend problems "net $name has [llength $held_shapes] shapes on held layers"
     foreach held_shape $held_shapes {
       puts "METAL EDIT held shape of $name: $held_shape"
     }
+  }
+}
+
+foreach name $touched {
+  if {[llength [[$block findNet $name] getSWires]]} {
+    lappend problems "net $name has special wires"
   }
 }
 
@@ -217,14 +242,14 @@ if {[llength $problems]} {
   error "metal edit refused, [llength $problems] problems"
 }
 
-# wires of the touched nets
-foreach name $touched {
+# wires of the rerouted nets
+foreach name $rerouted {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "METAL EDIT: [llength $listed] pins changed, [llength $created] nets created, [llength $touched] nets lose their wires"
+puts "METAL EDIT: [llength $listed] pins changed, [llength $created] nets created, [llength $rerouted] nets lose their wires, [dict size $tapped] keep them and gain a branch"
 
 write_db $build_dir/metal_edit.odb
 write_def $build_dir/metal_edit.def
@@ -236,6 +261,14 @@ puts $file "# written by eco/metal_edit.tcl"
 puts $file "set start_core {[$core xMin] [$core yMin] [$core xMax] [$core yMax]}"
 close $file
 set file [open $build_dir/metal_touched.txt w]
-puts $file "# written by eco/metal_edit.tcl"
-puts $file [join $touched \n]
+puts $file "# written by eco/metal_edit.tcl: nets routed again"
+puts $file [join $rerouted \n]
+close $file
+set file [open $build_dir/metal_tapped.txt w]
+puts $file "# written by eco/metal_edit.tcl: net, instance and pin of each new pin of a net that keeps its wires"
+dict for {name pins} $tapped {
+  foreach pin $pins {
+    puts $file [join [list $name {*}$pin] \t]
+  }
+}
 close $file

@@ -115,12 +115,37 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--patched", required=True)
 parser.add_argument("--scratch", required=True)
 parser.add_argument("--touched", required=True)
+parser.add_argument("--taps", help="branch nets of the tapped nets, written by the routing step")
+parser.add_argument("--tapped", help="new pins of the tapped nets, written by the edit step")
 parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--output", required=True)
 args = parser.parse_args()
 
 touched = [line.strip() for line in open(args.touched) if line.strip() and not line.startswith("#")]
-if not touched:
+# A tapped net keeps its wires and gains those of its branch net, which joins
+# its new pins and one of its old pins, the anchor.
+taps = {}
+tapped = {}
+if bool(args.taps) != bool(args.tapped):
+    fail("--taps and --tapped go together")
+if args.taps:
+    for line in open(args.tapped):
+        if line.strip() and not line.startswith("#"):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3:
+                fail(f"tapped line '{line.strip()}' is not NET INSTANCE PIN")
+            tapped.setdefault(fields[0], []).append((fields[1], fields[2]))
+    for line in open(args.taps):
+        if line.strip() and not line.startswith("#"):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 7 or not all(re.fullmatch(r"-?\d+", field) for field in fields[3:]):
+                fail(f"tap line '{line.strip()}' is not BRANCH NET LAYER X1 Y1 X2 Y2")
+            if fields[1] in [tap[0] for tap in taps.values()]:
+                fail(f"net {fields[1]} has two branches")
+            taps[fields[0]] = (fields[1], (fields[2], *map(int, fields[3:])))
+    if sorted(tap[0] for tap in taps.values()) != sorted(tapped):
+        fail("the branches do not match the tapped nets")
+if not touched and not taps:
     fail(f"{args.touched} lists no net")
 patched_lines, patched_nets, patched_vias = read_def(args.patched)
 scratch_lines, scratch_nets, scratch_vias = read_def(args.scratch)
@@ -165,6 +190,86 @@ for net in touched:
     replacements[net] = body[:-1].rstrip() + "\n" + routing
     print(f"DEF SPLICE: net {net} on {' '.join(sorted(layers))}")
 
+def reaches(routing, vias, anchor):
+    """Whether a routing part has a point on the anchor wire: a wire's end on
+    its layer, or a via with a layer of it, inside its rectangle."""
+    layer, x1, y1, x2, y2 = anchor
+    tokens = routing.replace("(", " ( ").replace(")", " ) ").split()
+    current = None
+    x = y = None
+    last_point = None
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token in ROUTING_KEYWORDS and index + 1 < len(tokens):
+            current = tokens[index + 1]
+            x = y = None
+            last_point = None
+            index += 2
+            continue
+        if token == "(":
+            values = tokens[index + 1:index + 3]
+            if len(values) == 2 and values[0] != ")":
+                x = x if values[0] == "*" else int(values[0])
+                y = y if values[1] == "*" else int(values[1])
+                last_point = (x, y)
+                if current == layer and x1 <= x <= x2 and y1 <= y <= y2:
+                    return True
+            while index < len(tokens) and tokens[index] != ")":
+                index += 1
+        elif token in vias and last_point is not None:
+            if layer in vias[token] and x1 <= last_point[0] <= x2 and y1 <= last_point[1] <= y2:
+                return True
+        index += 1
+    return False
+
+
+def def_name(name):
+    """A DEF name, with the brackets that the database escapes"""
+    return name.replace("\\[", "[").replace("\\]", "]")
+
+
+for branch, (net, anchor) in sorted(taps.items()):
+    if net not in patched_nets:
+        fail(f"tapped net {net} is not in the patched DEF")
+    if branch not in scratch_nets:
+        fail(f"branch {branch} of {net} is missing from the scratch DEF")
+    start, end = patched_nets[net]
+    patched_text = "".join(patched_lines[start:end])
+    start, end = scratch_nets[branch]
+    scratch_text = "".join(scratch_lines[start:end])
+    patched_header, patched_routing = split_routing(patched_text)
+    scratch_header, routing = split_routing(scratch_text)
+    if not patched_routing:
+        fail(f"tapped net {net} has lost its wires in the patched DEF")
+    new_pins = sorted((def_name(inst), pin) for inst, pin in tapped[net])
+    pins = PIN.findall(patched_header)
+    branch_pins = sorted(PIN.findall(scratch_header))
+    if branch_pins != new_pins:
+        fail(f"branch {branch} joins {branch_pins}, not the new pins of {net}")
+    missing = set(branch_pins) - set(pins)
+    if missing:
+        fail(f"branch {branch} joins {sorted(missing)}, which are not on {net} in the patched DEF")
+    if not routing:
+        fail(f"branch {branch} of {net} is not routed in the scratch DEF")
+    for via in set(re.findall(r"\)\s+(\S+)", routing)) & set(scratch_vias):
+        if scratch_vias[via] != patched_vias.get(via):
+            fail(f"branch {branch} uses via {via}, which only the scratch DEF defines")
+    layers = routing_layers(routing, {**lef_vias, **scratch_vias}, branch)
+    outside = layers - ALLOWED_LAYERS
+    if outside:
+        fail(f"branch {branch} of {net} is routed on {' '.join(sorted(outside))}, outside Metal1 to Metal4")
+    if not reaches(routing, {**lef_vias, **scratch_vias}, anchor):
+        fail(f"branch {branch} of {net} does not reach its anchor wire on {anchor[0]}")
+    kept = patched_routing.rstrip()
+    if not kept.endswith(";"):
+        fail(f"net {net} has no end in the patched DEF")
+    branch_routing = re.sub(r"^\s*\+\s*(ROUTED|FIXED|COVER)\b", "NEW", routing, count=1)
+    if branch_routing == routing:
+        fail(f"branch {branch} has no routing statement")
+    replacements[net] = patched_header + kept[:-1].rstrip() + "\n      " + branch_routing.lstrip()
+    print(f"DEF SPLICE: net {net} keeps its wires and gains a branch on {' '.join(sorted(layers))}")
+
 with open(args.output, "w") as output:
     skip_until = None
     starts = {patched_nets[net][0]: net for net in replacements}
@@ -178,4 +283,5 @@ with open(args.output, "w") as output:
             skip_until = patched_nets[net][1]
             continue
         output.write(line)
-print(f"DEF SPLICE: {len(replacements)} nets routed anew, {len(touched) - len(replacements)} without wires")
+print(f"DEF SPLICE: {len(replacements) - len(taps)} nets routed anew, {len(touched) + len(taps) - len(replacements)} without wires, "
+      f"{len(taps)} tapped")
