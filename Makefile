@@ -474,25 +474,25 @@ METAL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_std
 .PHONY: metal-eco metal-eco-case metal-route-loop
 
 $(METAL_BUILD)/metal_edit.stamp: $(METAL_EDITS) FORCE
-	$(call stamp,$(METAL_START) $(METAL_EDITS) eco/metal_edit.tcl $(FLOW_SHARED_hist_top),$(THREADS) $(METAL_HELD_FROM))
+	$(call stamp,$(METAL_START) $(METAL_EDITS) eco/metal_edit.tcl eco/metal_anchor.tcl $(FLOW_SHARED_hist_top),$(THREADS) $(METAL_HELD_FROM))
 
 $(METAL_BUILD)/metal_edit.def: $(METAL_BUILD)/metal_edit.stamp
 	$(call metal_step,$(METAL_BUILD),eco/metal_edit.tcl,metal_edit,METAL_START=$(METAL_START) METAL_EDITS=$(METAL_EDITS))
 
 $(METAL_BUILD)/metal_route.stamp: $(METAL_BUILD)/metal_edit.def FORCE
 	$(call stamp,$< $(METAL_BUILD)/metal_touched.txt $(METAL_BUILD)/metal_tapped.txt eco/metal_route.tcl \
-		scripts/route_markers.py $(FLOW_SHARED_hist_top) $(PART_LEF),$(THREADS))
+		eco/metal_anchor.tcl scripts/route_markers.py scripts/def_geometry.py $(FLOW_SHARED_hist_top) $(PART_LEF),$(THREADS))
 
 $(METAL_BUILD)/metal_route.def: $(METAL_BUILD)/metal_route.stamp
 	rm -f $(METAL_BUILD)/metal_route_counted.rpt
 	$(call metal_step,$(METAL_BUILD),eco/metal_route.tcl,metal_route)
-	$(call route_markers,$(METAL_BUILD),$(METAL_BUILD)/metal_taps.txt) || { rm -f $@; exit 1; }
+	$(call route_markers,$(METAL_BUILD)) --output $(METAL_BUILD)/metal_route_counted.rpt || { rm -f $@; exit 1; }
 
-# $1 routing step's folder, $2 branch list
-route_markers = python3 scripts/route_markers.py --report $1/metal_route_drc.rpt --taps $2 --log $1/metal_route.log \
-	--output $1/metal_route_counted.rpt
+# $1 routing step's folder
+route_markers = python3 scripts/route_markers.py --report $1/metal_route_drc.rpt --taps $1/metal_taps.txt \
+	--log $1/metal_route.log --def $1/metal_edit.def $(foreach lef,$(METAL_LEFS),--lef $(lef))
 
-$(METAL_BUILD)/metal_splice.def: $(METAL_BUILD)/metal_route.def scripts/def_splice.py
+$(METAL_BUILD)/metal_splice.def: $(METAL_BUILD)/metal_route.def scripts/def_splice.py scripts/def_geometry.py
 	python3 scripts/def_splice.py --patched $(METAL_BUILD)/metal_edit.def --scratch $< \
 		--touched $(METAL_BUILD)/metal_touched.txt --tapped $(METAL_BUILD)/metal_tapped.txt --taps $(METAL_BUILD)/metal_taps.txt \
 		$(foreach lef,$(METAL_LEFS),--lef $(lef)) --output $@ \
@@ -529,14 +529,16 @@ $(METAL_BUILD)/route.odb: $(METAL_BUILD)/final.odb
 # The edit step must refuse an edit that takes the wires off a net with wiring
 # on a held layer, and the splice a net that the router took up to Metal5.
 # The two-gate edit taps two nets: its route must pass the marker judgement,
-# which must fail with the anchor wires moved off, as must the splice.
+# which must count the two markers of extra_markers.rpt, a short with another
+# tapped net and a spacing marker at the end of an anchor wire, and the splice
+# must fail with the anchor wires moved.
 METAL_CASE := tests/cases/metal_eco
 METAL_CASE_DIR ?= build/metal_eco_case
 # The routing step's folder lies directly under build, as its flow settings
 # want.
 METAL_TAP_CASE_DIR ?= build/metal_eco_tap
 
-metal-eco-case: eco/metal_edit.tcl eco/metal_route.tcl scripts/def_splice.py scripts/route_markers.py
+metal-eco-case: eco/metal_edit.tcl eco/metal_route.tcl eco/metal_anchor.tcl scripts/def_splice.py scripts/route_markers.py scripts/def_geometry.py
 	@rm -rf $(METAL_CASE_DIR) $(METAL_TAP_CASE_DIR) && mkdir -p $(METAL_CASE_DIR)/held_layer $(METAL_CASE_DIR)/routed_above
 	! ( $(call metal_step,$(METAL_CASE_DIR)/held_layer,eco/metal_edit.tcl,metal_edit,METAL_START=$(METAL_START) \
 		METAL_EDITS=$(METAL_CASE)/held_layer.tcl) ) > $(METAL_CASE_DIR)/held_layer/make.log 2>&1
@@ -547,8 +549,10 @@ metal-eco-case: eco/metal_edit.tcl eco/metal_route.tcl scripts/def_splice.py scr
 		METAL_EDITS=$(METAL_CASE)/two_gates.tcl)
 	sed -f $(METAL_CASE)/routed_above.sed $(METAL_CASE_DIR)/routed_above/metal_edit.def > $(METAL_CASE_DIR)/routed_above/metal_route.def
 	echo eco_test_0 > $(METAL_CASE_DIR)/routed_above/touched.txt
+	: > $(METAL_CASE_DIR)/routed_above/no_taps.txt
 	! python3 scripts/def_splice.py --patched $(METAL_CASE_DIR)/routed_above/metal_edit.def \
 		--scratch $(METAL_CASE_DIR)/routed_above/metal_route.def --touched $(METAL_CASE_DIR)/routed_above/touched.txt \
+		--tapped $(METAL_CASE_DIR)/routed_above/no_taps.txt --taps $(METAL_CASE_DIR)/routed_above/no_taps.txt \
 		$(foreach lef,$(METAL_LEFS),--lef $(lef)) --output $(METAL_CASE_DIR)/routed_above/metal_splice.def \
 		> $(METAL_CASE_DIR)/routed_above/splice.log 2>&1
 	@while read -r line; do grep -qF "$$line" $(METAL_CASE_DIR)/routed_above/splice.log \
@@ -558,13 +562,16 @@ metal-eco-case: eco/metal_edit.tcl eco/metal_route.tcl scripts/def_splice.py scr
 	cp $(foreach file,metal_edit.def metal_touched.txt metal_tapped.txt,$(METAL_CASE_DIR)/routed_above/$(file)) \
 		$(METAL_TAP_CASE_DIR)/
 	$(call metal_step,$(METAL_TAP_CASE_DIR),eco/metal_route.tcl,metal_route)
-	$(call route_markers,$(METAL_TAP_CASE_DIR),$(METAL_TAP_CASE_DIR)/metal_taps.txt)
-	awk -f $(METAL_CASE)/shifted_anchors.awk $(METAL_TAP_CASE_DIR)/metal_taps.txt > $(METAL_TAP_CASE_DIR)/shifted_taps.txt
-	! $(call route_markers,$(METAL_TAP_CASE_DIR),$(METAL_TAP_CASE_DIR)/shifted_taps.txt) \
-		> $(METAL_TAP_CASE_DIR)/markers.log 2>&1
+	$(call route_markers,$(METAL_TAP_CASE_DIR)) --output $(METAL_TAP_CASE_DIR)/metal_route_counted.rpt
+	cat $(METAL_TAP_CASE_DIR)/metal_route_drc.rpt $(METAL_CASE)/extra_markers.rpt > $(METAL_TAP_CASE_DIR)/extra_drc.rpt
+	awk -f $(METAL_CASE)/extra_markers.awk $(METAL_TAP_CASE_DIR)/metal_route.log > $(METAL_TAP_CASE_DIR)/extra_route.log
+	! python3 scripts/route_markers.py --report $(METAL_TAP_CASE_DIR)/extra_drc.rpt --taps $(METAL_TAP_CASE_DIR)/metal_taps.txt \
+		--log $(METAL_TAP_CASE_DIR)/extra_route.log --def $(METAL_TAP_CASE_DIR)/metal_edit.def $(foreach lef,$(METAL_LEFS),--lef $(lef)) \
+		--output $(METAL_TAP_CASE_DIR)/extra_counted.rpt > $(METAL_TAP_CASE_DIR)/markers.log 2>&1
 	@while read -r line; do grep -qF "$$line" $(METAL_TAP_CASE_DIR)/markers.log \
-		|| { echo "shifted anchors: '$$line' not reported"; exit 1; }; done < $(METAL_CASE)/shifted_markers.expected
-	@echo "markers away from the anchor wires: caught"
+		|| { echo "markers off the anchors: '$$line' not reported"; exit 1; }; done < $(METAL_CASE)/extra_markers.expected
+	@echo "markers at an anchor of another net and of another kind: caught"
+	awk -f $(METAL_CASE)/shifted_anchors.awk $(METAL_TAP_CASE_DIR)/metal_taps.txt > $(METAL_TAP_CASE_DIR)/shifted_taps.txt
 	! python3 scripts/def_splice.py --patched $(METAL_TAP_CASE_DIR)/metal_edit.def \
 		--scratch $(METAL_TAP_CASE_DIR)/metal_route.def --touched $(METAL_TAP_CASE_DIR)/metal_touched.txt \
 		--tapped $(METAL_TAP_CASE_DIR)/metal_tapped.txt --taps $(METAL_TAP_CASE_DIR)/shifted_taps.txt \

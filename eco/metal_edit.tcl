@@ -79,8 +79,8 @@ foreach edit $metal_connect {
   }
   set net [find_object Net $net_name]
   if {$net eq "NULL"} {
-    if {![string match eco_* $net_name]} {
-      lappend problems "no net $net_name, and a new net must be named eco_*"
+    if {![string match eco_* $net_name] || [string match eco_tap_* $net_name]} {
+      lappend problems "no net $net_name, and a new net must be named eco_*, but not eco_tap_*, which the routing step uses"
       continue
     }
     set net [odb::dbNet_create $block $net_name]
@@ -121,11 +121,18 @@ set touched [lsort -unique $touched]
 # A net that had wires and only gains pins keeps its wires: the routing step
 # adds a branch to its new pins, and its wiring on held layers stays as it is.
 # Every other touched net loses its wires and is routed again.
+# A net without a wire on which a branch may end (eco/metal_anchor.tcl) is
+# routed again.
+source eco/metal_anchor.tcl
 set tapped [dict create]
 dict for {name pins} $gained {
-  if {[lsearch -exact $lost $name] < 0 && [lsearch -exact $created $name] < 0
-      && [[$block findNet $name] getWire] ne "NULL"} {
-    dict set tapped $name $pins
+  set wire [[$block findNet $name] getWire]
+  if {[lsearch -exact $lost $name] < 0 && [lsearch -exact $created $name] < 0 && $wire ne "NULL"} {
+    if {[llength [anchor_wires $wire]]} {
+      dict set tapped $name $pins
+    } else {
+      puts "METAL EDIT: $name only gains pins but has $anchor_rule, so it is routed again"
+    }
   }
 }
 set rerouted {}

@@ -30,7 +30,7 @@ close $file
 # A net that only gains pins keeps its wires, which are held with the rest.
 # Its new pins join a branch net of their own for this session, eco_tap_N,
 # whose last pin is one straight wire of the kept ones, the one nearest to
-# the new pins on the flow's lowest signal layer to Metal4. That wire is
+# the new pins among those that eco/metal_anchor.tcl allows. That wire is
 # left out of the held shapes and stands as the pin of a block made for it,
 # which has no obstruction, so that the router reaches it like a block's
 # pin. The splice adds the branch's wires to the kept ones.
@@ -73,20 +73,13 @@ close $file
 
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
-set lowest_level [[$tech findLayer [lindex [split $signal_layers -] 0]] getRoutingLevel]
-set highest_level [[$tech findLayer Metal4] getRoutingLevel]
-# A wire must be long enough for a via to land on it beside the vias at its
-# ends. On Metal4, the top layer here, only a via from below or a wire along
-# it can reach it, which a shorter one left no room for.
-set shortest_anchor [expr {round(0.8 * $dbu)}]
-set shortest_top_anchor [expr {round(2.0 * $dbu)}]
+source eco/metal_anchor.tcl
 set tap_anchors [dict create]
 set tap_iterms [dict create]
 set tap_distances [dict create]
 set tap_insts {}
 set tap_file [open $build_dir/metal_taps.txt w]
 puts $tap_file "# written by eco/metal_route.tcl: branch net, tapped net, and the layer and corners of the kept wire it joins, in database units"
-set shape [odb::dbShape]
 dict for {name pins} $tapped {
   set net [$block findNet $name]
   if {$net eq "NULL" || [dict exists $touched $name]} {
@@ -107,32 +100,17 @@ dict for {name pins} $tapped {
   # the kept wire nearest to a new pin
   set anchor {}
   set best 0
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      continue
-    }
-    set layer [$shape getTechLayer]
-    set level [$layer getRoutingLevel]
-    if {$level < $lowest_level || $level > $highest_level} {
-      continue
-    }
-    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    lassign $box x1 y1 x2 y2
-    if {max($x2 - $x1, $y2 - $y1) < ($level == $highest_level ? $shortest_top_anchor : $shortest_anchor)} {
-      continue
-    }
+  foreach candidate [anchor_wires $wire] {
     foreach new $new_iterms {
-      set distance [rect_distance {*}[pin_center $new] {*}$box]
+      set distance [rect_distance {*}[pin_center $new] {*}[lrange $candidate 1 end]]
       if {$anchor eq "" || $distance < $best} {
-        set anchor [list [$layer getName] {*}$box]
+        set anchor $candidate
         set best $distance
       }
     }
   }
   if {$anchor eq ""} {
-    error "METAL ROUTE: tapped net $name has no straight wire of 0.8 um or more (2 um on Metal4) on [lindex [split $signal_layers -] 0] to Metal4"
+    error "METAL ROUTE: tapped net $name has $anchor_rule"
   }
   dict set tap_distances $name [expr {$best / double($dbu)}]
   dict set tap_anchors $name $anchor
@@ -208,6 +186,7 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     set swire [odb::dbSWire_create $net ROUTED]
     set anchor {}
+    set anchor_cut 0
     if {[dict exists $tap_anchors [$net getName]]} {
       set anchor [dict get $tap_anchors [$net getName]]
     }
@@ -215,7 +194,7 @@ foreach net [$block getNets] {
     while {[$shapes next $shape]} {
       if {$anchor ne "" && ![$shape isVia] && [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] \
           [$shape xMax] [$shape yMax]] eq $anchor} {
-        set anchor {}
+        incr anchor_cut
         continue
       }
       if {[$shape isVia]} {
@@ -232,8 +211,8 @@ foreach net [$block getNets] {
       }
       incr held_shapes
     }
-    if {$anchor ne ""} {
-      error "METAL ROUTE: the anchor wire of [$net getName] is not among its shapes"
+    if {$anchor ne "" && $anchor_cut != 1} {
+      error "METAL ROUTE: the anchor wire of [$net getName] stands $anchor_cut times among its shapes"
     }
     odb::dbWire_destroy $wire
   }
@@ -268,6 +247,17 @@ set violations [detailed_route_num_drvs]
 puts "METAL ROUTE: router violations $violations"
 if {[llength [$block getInsts]] != $cells} {
   error "METAL ROUTE: the router changed the cell count from $cells to [llength [$block getInsts]]"
+}
+# Every net routed here that joins two pins or more has wires now.
+set unrouted {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
+if {[llength $unrouted]} {
+  error "METAL ROUTE: [llength $unrouted] nets have no wires after routing: [lrange $unrouted 0 9]"
 }
 
 # Cutting an anchor wire out of its net leaves markers that no layout has,

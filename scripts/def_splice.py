@@ -1,8 +1,17 @@
-"""Puts the routing of a metal-only change's nets from the scratch DEF into the patched DEF."""
+"""Puts the routing of a metal-only change's nets from the scratch DEF into the patched DEF.
+
+A net routed again takes its wires from the scratch DEF. A tapped net keeps
+its wires and gains those of its branch net, which must join exactly its new
+pins and have a wire or via on its anchor wire's layer that meets that wire.
+The check of the whole net's connection is sign-off's LVS."""
 
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_geometry  # noqa: E402
 
 ALLOWED_LAYERS = {"Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4"}
 ROUTING_KEYWORDS = {"ROUTED", "FIXED", "COVER", "NEW"}
@@ -115,36 +124,33 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--patched", required=True)
 parser.add_argument("--scratch", required=True)
 parser.add_argument("--touched", required=True)
-parser.add_argument("--taps", help="branch nets of the tapped nets, written by the routing step")
-parser.add_argument("--tapped", help="new pins of the tapped nets, written by the edit step")
+parser.add_argument("--taps", required=True, help="branch nets of the tapped nets, written by the routing step")
+parser.add_argument("--tapped", required=True, help="new pins of the tapped nets, written by the edit step")
 parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--output", required=True)
 args = parser.parse_args()
 
 touched = [line.strip() for line in open(args.touched) if line.strip() and not line.startswith("#")]
 # A tapped net keeps its wires and gains those of its branch net, which joins
-# its new pins and one of its old pins, the anchor.
+# its new pins and ends on one of its kept wires, the anchor.
 taps = {}
 tapped = {}
-if bool(args.taps) != bool(args.tapped):
-    fail("--taps and --tapped go together")
-if args.taps:
-    for line in open(args.tapped):
-        if line.strip() and not line.startswith("#"):
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != 3:
-                fail(f"tapped line '{line.strip()}' is not NET INSTANCE PIN")
-            tapped.setdefault(fields[0], []).append((fields[1], fields[2]))
-    for line in open(args.taps):
-        if line.strip() and not line.startswith("#"):
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != 7 or not all(re.fullmatch(r"-?\d+", field) for field in fields[3:]):
-                fail(f"tap line '{line.strip()}' is not BRANCH NET LAYER X1 Y1 X2 Y2")
-            if fields[1] in [tap[0] for tap in taps.values()]:
-                fail(f"net {fields[1]} has two branches")
-            taps[fields[0]] = (fields[1], (fields[2], *map(int, fields[3:])))
-    if sorted(tap[0] for tap in taps.values()) != sorted(tapped):
-        fail("the branches do not match the tapped nets")
+for line in open(args.tapped):
+    if line.strip() and not line.startswith("#"):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 3:
+            fail(f"tapped line '{line.strip()}' is not NET INSTANCE PIN")
+        tapped.setdefault(fields[0], []).append((fields[1], fields[2]))
+for line in open(args.taps):
+    if line.strip() and not line.startswith("#"):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 7 or not all(re.fullmatch(r"-?\d+", field) for field in fields[3:]):
+            fail(f"tap line '{line.strip()}' is not BRANCH NET LAYER X1 Y1 X2 Y2")
+        if fields[1] in [tap[0] for tap in taps.values()]:
+            fail(f"net {fields[1]} has two branches")
+        taps[fields[0]] = (fields[1], (fields[2], *map(int, fields[3:])))
+if sorted(tap[0] for tap in taps.values()) != sorted(tapped):
+    fail("the branches do not match the tapped nets")
 if not touched and not taps:
     fail(f"{args.touched} lists no net")
 patched_lines, patched_nets, patched_vias = read_def(args.patched)
@@ -154,6 +160,14 @@ if not lef_vias:
     fail("no via in the LEFs")
 if not patched_nets:
     fail(f"no nets in {args.patched}")
+units = re.search(r"UNITS DISTANCE MICRONS (\d+)", "".join(scratch_lines[:200]))
+if not units:
+    fail(f"{args.scratch} gives no units")
+widths, lef_geometry = def_geometry.read_lef(args.lef, int(units.group(1)))
+scratch_via_layers = def_geometry.read_def_via_layers("".join(scratch_lines))
+branches = {net for net in scratch_nets if net.startswith("eco_tap_")}
+if branches != set(taps):
+    fail(f"the scratch DEF's branch nets {sorted(branches)} are not the listed ones {sorted(taps)}")
 
 replacements = {}
 for net in touched:
@@ -190,43 +204,12 @@ for net in touched:
     replacements[net] = body[:-1].rstrip() + "\n" + routing
     print(f"DEF SPLICE: net {net} on {' '.join(sorted(layers))}")
 
-def reaches(routing, vias, anchor):
-    """Whether a routing part has a point on the anchor wire: a wire's end on
-    its layer, or a via with a layer of it, inside its rectangle."""
-    layer, x1, y1, x2, y2 = anchor
-    tokens = routing.replace("(", " ( ").replace(")", " ) ").split()
-    current = None
-    x = y = None
-    last_point = None
-    index = 0
-    while index < len(tokens):
-        token = tokens[index]
-        if token in ROUTING_KEYWORDS and index + 1 < len(tokens):
-            current = tokens[index + 1]
-            x = y = None
-            last_point = None
-            index += 2
-            continue
-        if token == "(":
-            values = tokens[index + 1:index + 3]
-            if len(values) == 2 and values[0] != ")":
-                x = x if values[0] == "*" else int(values[0])
-                y = y if values[1] == "*" else int(values[1])
-                last_point = (x, y)
-                if current == layer and x1 <= x <= x2 and y1 <= y <= y2:
-                    return True
-            while index < len(tokens) and tokens[index] != ")":
-                index += 1
-        elif token in vias and last_point is not None:
-            if layer in vias[token] and x1 <= last_point[0] <= x2 and y1 <= last_point[1] <= y2:
-                return True
-        index += 1
-    return False
-
-
-def def_name(name):
-    """A DEF name, with the brackets that the database escapes"""
-    return name.replace("\\[", "[").replace("\\]", "]")
+def reaches(routing, widths, lef_geometry, def_vias, anchor):
+    """Whether a wire, patch or via box of a routing part on the anchor
+    wire's layer meets that wire, by an area or an edge."""
+    layer, *rect = anchor
+    shapes = def_geometry.routing_shapes(routing, widths, lef_geometry, def_vias)
+    return any(shape_layer == layer and def_geometry.touching(box, tuple(rect)) for shape_layer, box in shapes)
 
 
 for branch, (net, anchor) in sorted(taps.items()):
@@ -242,7 +225,7 @@ for branch, (net, anchor) in sorted(taps.items()):
     scratch_header, routing = split_routing(scratch_text)
     if not patched_routing:
         fail(f"tapped net {net} has lost its wires in the patched DEF")
-    new_pins = sorted((def_name(inst), pin) for inst, pin in tapped[net])
+    new_pins = sorted(tapped[net])
     pins = PIN.findall(patched_header)
     branch_pins = sorted(PIN.findall(scratch_header))
     if branch_pins != new_pins:
@@ -259,7 +242,11 @@ for branch, (net, anchor) in sorted(taps.items()):
     outside = layers - ALLOWED_LAYERS
     if outside:
         fail(f"branch {branch} of {net} is routed on {' '.join(sorted(outside))}, outside Metal1 to Metal4")
-    if not reaches(routing, {**lef_vias, **scratch_vias}, anchor):
+    try:
+        reached = reaches(routing, widths, lef_geometry, scratch_via_layers, anchor)
+    except def_geometry.GeometryError as error:
+        fail(f"branch {branch} of {net}: {error}")
+    if not reached:
         fail(f"branch {branch} of {net} does not reach its anchor wire on {anchor[0]}")
     kept = patched_routing.rstrip()
     if not kept.endswith(";"):

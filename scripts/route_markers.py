@@ -3,23 +3,31 @@
 A tapped net keeps its wires, and its branch net in the routing session ends
 on one straight wire of them, which the session cuts out of the net and
 gives to a block as its pin. That leaves markers which no layout has: shorts
-of the pin with the net's shapes at the wire's ends, and the minimum area of
-the pieces left there. A marker is taken as one of these only if it names a
-tapped net, alone or with its own branch, and lies on the anchor wire's layer
-touching that wire. Every other marker counts, and is written to the output
-report, which the blocked-spare search reads. The count of markers must equal
-the router's own count in the step's log. The finish step's check of the
-spliced layout, where net and branch are one net again, has the last word.
+of the pin with the net's own shapes beside the wire, and the minimum area of
+the pieces that the cut leaves there. A marker is taken as one of these only
+if it is a short or a minimum-area marker, names the tapped net, alone or
+with its own branch, lies on the anchor wire's layer, and falls within the
+net's kept shapes on that layer that adjoin the wire, as the patched DEF has
+them (the wire itself left out). Every other marker counts, and is written
+to the output report, which the blocked-spare search reads. The count of
+markers must equal the router's own count in the step's log. The finish
+step's check of the spliced layout, where net and branch are one net again,
+has the last word.
 """
 
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_geometry  # noqa: E402
 
 MARKER = re.compile(r"^violation type: (.+)$")
 SOURCES = re.compile(r"^\s+srcs:(.*)$")
 BOX = re.compile(r"^\s+bbox = \(\s*(-?[\d.]+),\s*(-?[\d.]+)\)\s*-\s*\(\s*(-?[\d.]+),\s*(-?[\d.]+)\)\s+on Layer (\S+)$")
 COUNT = re.compile(r"^METAL ROUTE: router violations (\d+)$")
+ACCEPTED_KINDS = {"Short", "Min Area"}
 
 
 def fail(message):
@@ -31,7 +39,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--report", required=True, help="the router's violation report")
 parser.add_argument("--taps", required=True, help="branch nets and anchor wires, written by the routing step")
 parser.add_argument("--log", required=True, help="the routing step's log")
-parser.add_argument("--units", type=int, default=1000, help="database units a micron")
+parser.add_argument("--def", dest="def_file", required=True, help="the patched DEF, with the tapped nets' kept wires")
+parser.add_argument("--lef", action="append", default=[], help="technology and cell LEFs")
 parser.add_argument("--output", required=True, help="report of the markers that count")
 args = parser.parse_args()
 
@@ -48,7 +57,49 @@ for line in open(args.taps):
     if len(fields) != 7 or not all(re.fullmatch(r"-?\d+", field) for field in fields[3:]):
         fail(f"tap line '{line.strip()}' is not BRANCH NET LAYER X1 Y1 X2 Y2")
     branch, net, layer = fields[:3]
-    anchors[net] = (branch, layer, *map(int, fields[3:]))
+    anchors[net] = (branch, layer, tuple(map(int, fields[3:])))
+
+# the kept shapes beside each anchor wire: those on its layer that touch it,
+# and those that touch them, the wire itself left out
+text = open(args.def_file).read()
+units_found = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+if not units_found:
+    fail(f"{args.def_file} gives no units")
+units = int(units_found.group(1))
+widths, lef_vias = def_geometry.read_lef(args.lef, units)
+def_vias = def_geometry.read_def_via_layers(text)
+if not widths or not lef_vias:
+    fail("the LEFs give no layer widths or no vias")
+section = text[text.index("\nNETS"):text.index("END NETS")]
+beside = {}
+for entry in section.split(";\n"):
+    found = re.match(r"\s*-\s+(\S+)", entry)
+    if not found or found.group(1) not in anchors:
+        continue
+    net = found.group(1)
+    _, layer, anchor = anchors[net]
+    routed = re.search(r"\+\s*(ROUTED|FIXED|COVER)\b", entry)
+    if not routed:
+        fail(f"tapped net {net} has no wires in {args.def_file}")
+    try:
+        shapes = def_geometry.routing_shapes(entry[routed.start():] + ";", widths, lef_vias, def_vias)
+    except def_geometry.GeometryError as error:
+        fail(f"net {net} in {args.def_file}: {error}")
+    same = [rect for shape_layer, rect in shapes if shape_layer == layer and rect != anchor]
+    if len(same) + 1 != len([1 for shape_layer, _ in shapes if shape_layer == layer]):
+        fail(f"the anchor wire of {net} is not among its shapes in {args.def_file}, or stands twice")
+    group = [rect for rect in same if def_geometry.touching(rect, anchor)]
+    grown = True
+    while grown:
+        grown = False
+        for rect in same:
+            if rect not in group and any(def_geometry.touching(rect, other) for other in group):
+                group.append(rect)
+                grown = True
+    beside[net] = group
+missing = set(anchors) - set(beside)
+if missing:
+    fail(f"tapped nets {sorted(missing)} are not in {args.def_file}")
 
 # markers
 lines = open(args.report).read().splitlines()
@@ -82,7 +133,9 @@ if len(markers) != count:
     fail(f"the router counts {count} violations and its report lists {len(markers)}")
 
 
-def at_anchor(sources, box):
+def at_anchor(kind, sources, box):
+    if kind not in ACCEPTED_KINDS:
+        return False
     nets = []
     for source in sources:
         if not source.startswith("net:"):
@@ -91,14 +144,20 @@ def at_anchor(sources, box):
     tapped = [net for net in nets if net in anchors]
     if len(tapped) != 1:
         return False
-    branch, layer, x1, y1, x2, y2 = anchors[tapped[0]]
-    if any(net not in (tapped[0], branch) for net in nets):
+    net = tapped[0]
+    branch, layer, _ = anchors[net]
+    if any(other not in (net, branch) for other in nets) or box[4] != layer:
         return False
-    bx1, by1, bx2, by2 = (round(float(value) * args.units) for value in box[:4])
-    return box[4] == layer and bx1 <= x2 and bx2 >= x1 and by1 <= y2 and by2 >= y1
+    rect = tuple(round(float(value) * units) for value in box[:4])
+    hit = [shape for shape in beside[net] if def_geometry.touching(shape, rect) or def_geometry.inside(rect, shape)]
+    if not hit:
+        return False
+    bound = (min(shape[0] for shape in hit), min(shape[1] for shape in hit),
+             max(shape[2] for shape in hit), max(shape[3] for shape in hit))
+    return def_geometry.inside(rect, bound)
 
 
-counted = [marker for marker in markers if not at_anchor(marker[1], marker[2])]
+counted = [marker for marker in markers if not at_anchor(marker[0], marker[1], marker[2])]
 with open(args.output, "w") as output:
     for marker in counted:
         output.write("\n".join(marker[3]) + "\n")

@@ -1,5 +1,5 @@
-# Every anchor wire of a branch list moved 20 um to the right, off the wires
-# that the branches reach
+# Every anchor wire of a branch list moved 50 um to the right and 50 um up,
+# off the wires that the branches reach
 BEGIN { FS = OFS = "\t" }
 /^#/ { print; next }
-{ $4 += 20000; $6 += 20000; print }
+{ $4 += 50000; $5 += 50000; $6 += 50000; $7 += 50000; print }
