@@ -639,10 +639,10 @@ $(TOP_VIEW_FILES) &: $(TOP_DIR)/views.stamp
 # final layouts, and the list of masks that differ from the released 2.0 top.
 # The check must pass before the set counts as written.
 HANDOFF_ORDER := hist_top_scan_order.tsv
-# Masks that a revision may change against MASK_BASE. The metal-revised top
-# also changes Metal5 and Via4, the two pending items of signoff/pending.
+# Masks that a revision may change against MASK_BASE: Metal1 to Metal4 and
+# Via1 to Via3, for the metal-revised top too.
 HANDOFF_MASKS_hist_top := Metal1,Metal2,Metal3,Metal4,Via1,Via2,Via3
-HANDOFF_MASKS_hist_top_metal := $(HANDOFF_MASKS_hist_top),Via4,Metal5
+HANDOFF_MASKS_hist_top_metal := $(HANDOFF_MASKS_hist_top)
 MASK_BASE ?= build/hist_top/final.gds
 
 HANDOFF_BUILD_hist_part := build/hist_part

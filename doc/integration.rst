@@ -184,28 +184,26 @@ apart, after the masks. Only polygons are compared, so a changed label does
 not show. ``make mask-changes-case`` shows it finding a moved Metal5 shape
 and an added Metal2 shape, and a moved cell instance on the base layers.
 
-The 2.2 hand-off (``make CHECK_TOP=hist_top_metal handoff``) gave this list
-against 2.0. Metal5 and Via4 change too, where two nets of the change lose
-their Metal5 wiring and Via4 (``signoff/pending``), and every other mask,
-the base layers and TopVia1 to TopMetal2 included, is as in 2.0. The area is
-that of the XOR of the two layouts.
+The 2.2 hand-off (``make CHECK_TOP=hist_top_metal handoff``, candidate of
+c0df1e6) gave this list against 2.0. Every other mask, Via4, Metal5, the
+base layers and TopVia1 to TopMetal2 included, is as in 2.0: a net that
+only gains pins keeps its wires, and its branch runs below Metal5. The area
+is that of the XOR of the two layouts.
 
 ==========  =======  ================  ==========
 mask        layer    differing pieces  area (um2)
 ==========  =======  ================  ==========
-Metal1      8/0      262               20.212
-Via1        19/0     1,003             7.678
-Metal2      10/0     6,105             840.934
-Via2        29/0     3,393             30.508
-Metal3      30/0     2,279             1,053.554
-Via3        49/0     483               6.775
-Metal4      50/0     678               579.636
-Via4        66/0     10                0.361
-Metal5      67/0     15                12.906
+Metal1      8/0      144               20.417
+Via1        19/0     359               5.173
+Metal2      10/0     4,381             686.362
+Via2        29/0     659               21.880
+Metal3      30/0     1,497             854.387
+Via3        49/0     109               3.935
+Metal4      50/0     179               278.270
 ==========  =======  ================  ==========
 
-So a chip that takes 2.2 over 2.0 needs nine new masks, Metal1 to Metal5 and
-Via1 to Via4. The 2.2 metals are made from 2.0's, not from 2.1's, and no
+So a chip that takes 2.2 over 2.0 needs seven new masks, Metal1 to Metal4
+and Via1 to Via3. The 2.2 metals are made from 2.0's, not from 2.1's, and no
 list against 2.1 is made.
 
 The releases are told apart by the TAP IDCODE, whose version field (bits

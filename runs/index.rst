@@ -421,10 +421,31 @@ the standard-cell area with scan flops, SRAMs excluded.
      - 367,948 (no cell added)
    * - `2.2 candidate <metal_2_2.rst>`_
      - bd58f0c and later
+     - hist_top_metal
      - whole sign-off run with --record, SIGNOFF OPEN on Metal5 and Via4 (pending); 33 spares, 80 nets rerouted
      - +0.369
      - 0
      - +0.059
      - none in the scratch route
      - 0
+     - 367,948 (no cell added)
+   * - `2.2 tapped layout, tries <metal_2_2.rst#tapped-layout>`_
+     - uncommitted, before c0df1e6
+     - hist_top_metal
+     - three scratch routes of the 2.2 edit list with tapped nets
+     - not timed
+     - not timed
+     - not timed
+     - none in the scratch route
+     - 84, then 181 markers at the tapped nets' anchors, then no access point on one anchor
+     - 367,948 (no cell added)
+   * - `2.2 tapped candidate <metal_2_2.rst#tapped-layout>`_
+     - c0df1e6
+     - hist_top_metal
+     - whole sign-off run with --record, SIGNOFF PASS; 33 spares, 57 nets routed again and 23 tapped, Metal5 and Via4 held
+     - +0.463 (+0.298 flow's report)
+     - 0
+     - +0.059
+     - none in the scratch route
+     - 0 (82 markers of the scratch route at the cut anchor wires)
      - 367,948 (no cell added)

@@ -115,13 +115,22 @@ With Metal5 and Via4 held too (``METAL_HELD_LAYERS`` and ``METAL_HELD_FROM``
 on the command line), the timing-aware search found a patch of 25 gates and
 seven rectifications that leaves every net with a Metal5 wire alone, but the
 assignment found no a21oi within 250 um of all the pins of one of its gates
-(near 1467.8, 1044.7 um; 28 free in all). Metal5 and Via4 stay pending, as
-in 2.1.
+(near 1467.8, 1044.7 um; 28 free in all). The first 2.2 layout below
+therefore took the wires off every net whose pins changed, and three nets
+lost their Metal5 wiring and a Via4 each.
+
+Those three, ``_01280_``, ``_07194_`` and ``_08176_``, only gain pins: the
+patch reads them, and no load leaves them. From c0df1e6 on, a net that only
+gains pins keeps its wires and is tapped: the routing step adds a branch from
+its new pins to its kept straight wire nearest them, and the edit step
+refuses to take the wires off a net with wiring from Metal5 up. The patch,
+the spares and the edit list stay as they were (`Tapped layout`_).
 
 Layout
 ------
 
-The edit changes 111 pins, creates 33 nets and takes the wires off 80. The
+This is the first 2.2 layout, of c4cfd78, which released it with Metal5 and
+Via4 pending. The edit changes 111 pins, creates 33 nets and takes the wires off 80. The
 scratch session held 18,545 nets as special wiring and routed the 80 on
 Metal1 to Metal4. Its first try left two shorts where held Metal2 wires of
 other nets cross spare pins; ``spare_r06c00_inv_1_1`` and
@@ -198,3 +207,86 @@ four-state on the patched RTL and on the netlists, the whole-netlist runs,
 the reset-order runs on the patched RTL and testbench with their bad case,
 flat timing (+0.245 ns setup at slow, +0.059 ns hold at fast), strict antenna
 and the hand-off (24 files, masks Metal1 to Metal5 and Via1 to Via4).
+
+Tapped layout
+-------------
+
+The candidate of c0df1e6 (``make THREADS=4 metal-eco``, then ``signoff run
+signoff/hist_top_metal.toml --record``) takes the same edit list. The edit
+step takes the wires off 57 nets, those that lose a pin and the 33 new ones,
+and taps 23. In the scratch session each tapped net's new pins join a branch
+net whose other end is the net's kept straight wire nearest to them: 11
+anchor wires on Metal2, 11 on Metal3 and one on Metal4 (a Metal4 wire must
+be 2 um long, another 0.8 um); 21 branches have one new pin and two have
+two. The anchor wires lie 37.6 um (``net2054``) to
+238.1 um (``_02373_``) from the new pins; the spares sit in lattice groups
+away from the nets' own cells, as in the first layout.
+
+The router left 82 markers, all at the ends of the cut anchor wires: 48
+shorts of an anchor pin with its own net's shapes there and 34 minimum-area
+markers of the pieces left beside it. ``scripts/route_markers.py`` found no
+other marker. Three tries on the way, in a build folder of their own: a
+branch ending on one of the net's old pins left 84 markers, among them cut
+shorts where the branch's via fell on the net's own; handing the kept wires
+to the branch net after the global route left 181, the wires' pieces at the
+net's other pins now counting as shorts; and an anchor wire from 0.8 um on
+every layer found no access point on a 1.88 um Metal4 wire of ``_01280_``,
+hence the 2 um rule there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first layout (c4cfd78)
+     - tapped layout (c0df1e6)
+   * - nets without wires and routed again, tapped
+     - 80, 0
+     - 57, 23
+   * - nets rerouted, by sign-off
+     - 80 (bound 80)
+     - 80 (bound 80)
+   * - finish step's DRC check, antenna
+     - 0, 0
+     - 0, 0
+   * - setup at slow, top (flow's report)
+     - +0.245 ns
+     - +0.298 ns
+   * - hold at fast, top (flow's report)
+     - +0.059 ns
+     - +0.059 ns
+   * - wire length, top (sign-off's record)
+     - 2.14719e+06 um
+     - 2.14675e+06 um
+   * - masks changed against 2.0
+     - Metal1 to Metal5, Via1 to Via4
+     - Metal1 to Metal4, Via1 to Via3
+
+The mask comparison (``scripts/mask_changes.py`` on the two GDS files) found
+Metal5, Via4 and every layer above them equal to 2.0's.
+
+The sign-off ended SIGNOFF PASS: 31 checks passed, among them frozen (11 of
+11, Metal5 and Via4 included), goals (10 of 10, nets rerouted 80 against
+80), slack in every mode at slow, typical and fast (setup +0.463 ns, hold
++0.059 ns), DRC, LVS, antenna, gate simulation, mutants, power (157.40 mW)
+and IR drop (0.656%, 7.88 mV). ``signoff/pending`` is empty.
+
+The own checks on the same build passed: floorplan and grid, spares, scan
+shift (24 chains), the 2.2 bench on the 2.2 netlist and its failure on the
+2.0 netlist, the patch and edit bad cases, four-state on the patched RTL and
+on the netlists, the whole-netlist runs, the reset-order runs and their bad
+case, flat timing (+0.298 ns setup at slow, +0.059 ns hold at fast), strict
+antenna (0 markers), equivalence with the patched RTL, and the hand-off (24
+files, masks Metal1 to Metal4 and Via1 to Via3 changed). The hand-off's list
+of masks that the 2.2 top may change is now that of the 2.0 top, without
+Metal5 and Via4.
+
+A review of the change, by reading its scripts and by runs on copies of this
+build, found every tapped net one connected group with all its pins, each
+kept wiring equal to 2.0's byte for byte, and Metal5 and everything above it
+unchanged, but four weak checks and a fault, which f06db7b mends: the marker
+judgement took any kind of marker anywhere along an anchor wire; the splice
+took one path point on the anchor as reaching it, refused a branch to a cell
+whose name has brackets, and passed without the branch lists, dropping every
+branch; and a net that only gains pins but has no wire fit for an anchor
+would have stopped the routing step. The layout is the same after the mend.
+

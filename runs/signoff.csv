@@ -44,11 +44,11 @@ hist_top_metal,core_area_um2,940792
 hist_top_metal,die_area_um2,6.9217e+06
 hist_top_metal,excepted_endpoints,9412
 hist_top_metal,exceptions,17
-hist_top_metal,hold_slack_ns,0.059276
+hist_top_metal,hold_slack_ns,0.059277
 hist_top_metal,max_delays_ns,27.8125
 hist_top_metal,period_ns,7.8125
-hist_top_metal,power_mw,157.404
-hist_top_metal,setup_slack_ns,0.368697
+hist_top_metal,power_mw,157.405
+hist_top_metal,setup_slack_ns,0.463136
 hist_top_metal,synth_cells,12151
 hist_top_metal,timed_endpoints,45713
-hist_top_metal,wire_length_um,2.14719e+06
+hist_top_metal,wire_length_um,2.14675e+06

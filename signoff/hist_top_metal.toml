@@ -154,7 +154,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The nets that the change must touch: the 80 whose pins the edit changes
+# The nets that the change must touch: the 80 whose pins the edit changes,
+# 57 routed again and 23 that keep their wires and gain a branch
 # (runs/metal_2_2.rst)
 [[goal]]
 figure = "nets_rerouted"
