@@ -471,7 +471,7 @@ METAL_START ?= build/hist_top/final.odb
 METAL_EDITS ?= build/hist_top_metal/metal_edits.tcl
 METAL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-.PHONY: metal-eco metal-eco-case metal-route-loop
+.PHONY: metal-eco metal-eco-case metal-route-loop metal-picture
 
 $(METAL_BUILD)/metal_edit.stamp: $(METAL_EDITS) FORCE
 	$(call stamp,$(METAL_START) $(METAL_EDITS) eco/metal_edit.tcl eco/metal_anchor.tcl $(FLOW_SHARED_hist_top),$(THREADS) $(METAL_HELD_FROM))
@@ -721,6 +721,14 @@ picture: build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).odb scripts/layout_picture.tcl
 	env LEVEL=$(LEVEL) BUILD_DIR=build/$(LEVEL) DEF=build/$(LEVEL)/$(LAST_STEP_$(LEVEL)).def PNG=doc/images/$(LEVEL).png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -no_splash scripts/layout_picture.tcl > build/$(LEVEL)/picture.log 2>&1 \
 		|| { tail -20 build/$(LEVEL)/picture.log; exit 1; }
+
+# Picture of the metal-only change: its rerouted nets, branches and spares
+# over the partitions' and code tables' outlines (runs/metal_2_2_change.png)
+METAL_PICTURE_LEFS := $(METAL_LEFS) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(PART_LEF)
+
+metal-picture: $(METAL_BUILD)/final.odb scripts/change_picture.py scripts/def_geometry.py
+	$(PYTHON_EXE) scripts/change_picture.py --def $(METAL_BUILD)/final.def --scratch $(METAL_BUILD)/metal_route.def \
+		--edits $(METAL_EDITS) $(foreach lef,$(METAL_PICTURE_LEFS),--lef $(lef)) --width 900 --output runs/metal_2_2_change.png
 
 # Wires across the spine, by what they join, at a height of CUT um
 # The count goes by pin positions, so it also runs on a placed or globally

@@ -264,6 +264,16 @@ hence the 2 um rule there.
 The mask comparison (``scripts/mask_changes.py`` on the two GDS files) found
 Metal5, Via4 and every layer above them equal to 2.0's.
 
+.. image:: metal_2_2_change.png
+   :width: 450
+
+The picture (``metal_2_2_change.png``, written by ``scripts/change_picture.py``
+through ``make metal-picture`` from this candidate's scratch route) shows the
+55 nets routed again in blue, the 23 branches in red and the 33 spares in
+green, between the partitions' and code tables' outlines: the change lies in
+the spine beside the register file, from 1393.6 to 1715.3 um across and 811.2
+to 1399.7 um up.
+
 The sign-off ended SIGNOFF PASS: 31 checks passed, among them frozen (11 of
 11, Metal5 and Via4 included), goals (10 of 10, nets rerouted 80 against
 80), slack in every mode at slow, typical and fast (setup +0.463 ns, hold
