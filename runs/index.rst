@@ -449,3 +449,13 @@ the standard-cell area with scan flops, SRAMs excluded.
      - none in the scratch route
      - 0 (82 markers of the scratch route at the cut anchor wires)
      - 367,948 (no cell added)
+   * - `2.2 release run <release.rst>`_
+     - 02700c5
+     - hist_part, hist_top_metal
+     - ``make signoff`` with the release bars, clean build; SIGNOFF PASS at both levels, Metal5 and Via4 held
+     - +0.399 (partition), +0.463 (top)
+     - 0
+     - +0.107 (partition), +0.059 (top)
+     - none in the scratch route
+     - 0
+     - 367,948 at the top (no cell added)

@@ -26,13 +26,72 @@ which the release run below was made.
      - 4d5f836
      - release run, 6,697 s, partition SIGNOFF PASS, 2.1 top SIGNOFF FAIL
        on its two pending frozen items (Metal5, Via4) alone
-   * - 2.2
+   * - 2.2, first data (withdrawn)
      - c4cfd78
      - release run, 3,448 s, partition SIGNOFF PASS, 2.2 top SIGNOFF FAIL
        on its two pending frozen items (Metal5, Via4) alone
+   * - 2.2
+     - 02700c5
+     - release run, 3,999 s, partition and 2.2 top SIGNOFF PASS, Metal5
+       and Via4 held
 
-Release 2.2
------------
+Release 2.2 at 02700c5
+----------------------
+
+The first 2.2 data, of c4cfd78 below, failed the release bars on Metal5 and
+Via4 alone, so it was withdrawn and 2.2 made again from the same patch,
+spares and edit list. Three nets that only gain pins, ``_01280_``,
+``_07194_`` and ``_08176_``, now keep their wires and gain a branch below
+Metal5, as every such net does (``runs/metal_2_2.rst``, Tapped layout). The
+function, the IDCODE (version 3) and the spares are those of the first
+data; only the wiring on Metal1 to Metal4 and Via1 to Via3 differs, and
+Metal5 and Via4 are 2.0's.
+
+The release run
+~~~~~~~~~~~~~~~
+
+``make signoff THREADS=4 SIGNOFF_THREADS=10 SIGNOFF_RELEASE=--release`` ran
+in one call on a fresh clone of 02700c5 into an empty build folder with an
+empty HOME, on a machine with 15 cores and nothing else running. It rebuilt
+both 2.0 levels from the locked scripts and made the metal-only change. The
+router's first try left 2 markers beside the anchors' 85, shorts of new
+wires with held Metal2 wires of other nets at ``spare_r06c00_inv_1_1`` and
+``spare_r07c00_buf_2_0``, which the assignment then left out, as in the
+first data; the second left only the 82 markers at the cut anchor wires. It
+then ran every own check on the 2.2 top and both sign-off runs, and ended
+after 3,999 s with exit status 0::
+
+   SIGNOFF PASS hist_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   ROUTE MARKERS: 82 markers at cut anchor wires of 23 tapped nets, 0 other violations
+   DEF SPLICE: 55 nets routed anew, 2 without wires, 23 tapped
+   SCAN SHIFT PASS: 24 chains, 844 to 845 flops, 1706 cycles
+   NETLIST SIM PASS: run tap from x, 25382 core cycles
+   NETLIST SIM PASS: run tap from random, 25382 core cycles
+   reset_orders: BENCH PASS on build/metal/rtl
+   reset_alone: BENCH PASS on build/metal/rtl
+   FLAT TIMING PASS: 5 modes at the slow corner
+   FLAT TIMING PASS: 5 modes at the fast corner
+   STRICT ANTENNA PASS
+   mask list: 119 masks, Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 changed
+   HANDOFF PASS: 24 files
+   PASS  frozen       11 of 11 items passed
+   PASS  goals        10 of 10 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS hist_top_metal: 31 passed; not applicable: lock, rebuilt, faults
+
+Every own check on the 2.2 top passed, on the 2.2 sources where they take
+sources: floorplan and grid, spares (33 used, 507 left), scan shift, the 2.2
+bench runs on the patched RTL and on the 2.2 netlist and their failure on
+the 2.0 netlist, the patch and edit bad cases with the marker and splice
+cases of the tapped nets, four-state on the patched RTL and on the netlists
+with the bad case on the patched RTL, the whole-netlist runs from X and from
+a random start with the planted-fault case, the reset-order runs with their
+bad case, flat timing (+0.298 ns setup at slow, +0.059 ns hold at fast),
+strict antenna and the hand-off. The layout DEF is the candidate's of
+c0df1e6 byte for byte, and the mask list's rows are the candidate's.
+
+Release 2.2, first data at c4cfd78 (withdrawn)
+-----------------------------------------------
 
 Release 2.2 is the metal-only change of the 2.0 top that supersedes 2.1
 (``runs/metal_2_2.rst``): 2.1's refusal of settings writes during a step
@@ -83,44 +142,55 @@ candidate's, byte for byte in its DEF, and so is the mask list.
 2.1 and 2.2 side by side
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both columns are release runs (4d5f836 and c4cfd78).
+Every column is a release run (4d5f836, c4cfd78 and 02700c5).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - 2.1
+     - 2.2, first data
      - 2.2
    * - setup, partition / top / flat
      - +0.399 / +0.968 / +0.394 ns
      - +0.399 / +0.369 / +0.245 ns
+     - +0.399 / +0.463 / +0.298 ns
    * - hold, partition / top / flat
+     - +0.107 / +0.059 / +0.059 ns
      - +0.107 / +0.059 / +0.059 ns
      - +0.107 / +0.059 / +0.059 ns
    * - IR drop, top (worst rail)
      - 0.656%
      - 0.656%
+     - 0.656%
    * - power, top
+     - 157.40 mW
      - 157.40 mW
      - 157.40 mW
    * - spares used, left at the top
      - 22, 518
      - 33, 507
+     - 33, 507
    * - nets rerouted
      - 55 (bound 56)
      - 80 (bound 80)
+     - 80 (bound 80): 57 routed again, 23 tapped
    * - masks changed against 2.0
      - Metal1 to Metal5, Via1 to Via4 (9)
      - Metal1 to Metal5, Via1 to Via4 (9)
+     - Metal1 to Metal4, Via1 to Via3 (7)
    * - Metal5 lost, pending
      - 29.1 um on 2 nets, 2 Via4
      - 63.1 um on 3 nets, 3 Via4
+     - none
    * - DRC, LVS, antenna, strict antenna
+     - 0, pass, 0, pass
      - 0, pass, 0, pass
      - 0, pass, 0, pass
    * - sign-off
      - partition PASS; top FAIL on the pending Metal5 and Via4 items
      - partition PASS; top FAIL on the pending Metal5 and Via4 items
+     - partition PASS; top PASS
 
 Release 2.1
 -----------
