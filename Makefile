@@ -537,6 +537,13 @@ METAL_CASE_DIR ?= build/metal_eco_case
 # The routing step's folder lies directly under build, as its flow settings
 # want.
 METAL_TAP_CASE_DIR ?= build/metal_eco_tap
+# A small DEF pair: a branch to a pin of a cell whose name has brackets must
+# splice, and the same branch with its via moved off the anchor must fail.
+SPLICE_CASE := tests/cases/def_splice
+# $1 scratch DEF, $2 output name
+splice_case = python3 scripts/def_splice.py --patched $(SPLICE_CASE)/patched.def --scratch $1 \
+	--touched $(SPLICE_CASE)/touched.txt --tapped $(SPLICE_CASE)/tapped.txt --taps $(SPLICE_CASE)/taps.txt \
+	--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --output $(METAL_TAP_CASE_DIR)/$2.def
 
 metal-eco-case: eco/metal_edit.tcl eco/metal_route.tcl eco/metal_anchor.tcl scripts/def_splice.py scripts/route_markers.py scripts/def_geometry.py
 	@rm -rf $(METAL_CASE_DIR) $(METAL_TAP_CASE_DIR) && mkdir -p $(METAL_CASE_DIR)/held_layer $(METAL_CASE_DIR)/routed_above
@@ -579,6 +586,14 @@ metal-eco-case: eco/metal_edit.tcl eco/metal_route.tcl eco/metal_anchor.tcl scri
 		> $(METAL_TAP_CASE_DIR)/splice.log 2>&1
 	@while read -r line; do grep -qF "$$line" $(METAL_TAP_CASE_DIR)/splice.log \
 		|| { echo "shifted anchors: '$$line' not reported"; exit 1; }; done < $(METAL_CASE)/shifted_splice.expected
+	$(call splice_case,$(SPLICE_CASE)/scratch.def,bracketed)
+	@grep -qF 'NEW Metal3 ( 1000 5000 ) ( 6000 * )' $(METAL_TAP_CASE_DIR)/bracketed.def \
+		|| { echo "bracketed names: the branch is not spliced"; exit 1; }
+	@echo "branch to a pin whose cell name has brackets: spliced"
+	sed -f $(SPLICE_CASE)/off_anchor.sed $(SPLICE_CASE)/scratch.def > $(METAL_TAP_CASE_DIR)/off_anchor_scratch.def
+	! $(call splice_case,$(METAL_TAP_CASE_DIR)/off_anchor_scratch.def,off_anchor) > $(METAL_TAP_CASE_DIR)/off_anchor.log 2>&1
+	@while read -r line; do grep -qF "$$line" $(METAL_TAP_CASE_DIR)/off_anchor.log \
+		|| { echo "branch off its anchor: '$$line' not reported"; exit 1; }; done < $(SPLICE_CASE)/off_anchor.expected
 	@echo "branch off its anchor wire: caught"
 
 # Reset-order runs of the testbench

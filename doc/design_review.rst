@@ -1006,3 +1006,91 @@ with the capacitance scaled by 1.12 for the slow corner as the flow does.
        to 845 flops) on that netlist; the equivalence check with the
        patched RTL, which pairs the spare flop with
        ``u_regs.settings_refused_q``
+
+Tapped nets of the metal-only change
+------------------------------------
+
+From 2.2 at 02700c5, a net that only gains pins keeps its wires and gains a
+branch from its kept wire nearest to the new pins (``runs/metal_2_2.rst``,
+Tapped layout), which holds Metal5 and Via4 where row u6 could not. The
+change (the edit step's split, the routing step's anchor blocks, the marker
+judgement and the splice) went to review from the scripts and the candidate
+build of c0df1e6, by reading and by runs of the review's own on copies of
+that build: a strict reading of every net statement of the spliced DEF, a
+connection check of every tapped and rerouted net from the LEFs' geometry,
+and a spacing check of the new shapes against their neighbours. Those found
+every tapped net one connected group with all its pins, each kept wiring
+equal to 2.0's byte for byte, no shape from Metal5 up changed, and no short
+or spacing below the LEFs' rules against another net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - v1
+     - The marker judgement let stand any marker that named a tapped net,
+       alone or with its branch, on the anchor's layer and touching the
+       anchor: a spacing, end-of-line, notch or min-step marker, or a short
+       running past the wire's end, put into a copy of the report, all
+       passed. A marker against a third net could not pass, but a gap or
+       notch of the branch against its own net's shapes could, which is
+       real once the two merge.
+     - serious
+     - Only shorts and minimum-area markers within the net's kept shapes
+       beside the anchor on its layer stand, read from the patched DEF; all
+       82 of the 2.2 route still do.
+     - ``make metal-eco-case``: two markers put at an anchor's end, a
+       short with another tapped net and a spacing marker, must count; the
+       finish step's DRC check and sign-off's DRC on the spliced layout
+       (README, known limitations)
+   * - v2
+     - The splice took a path point on the anchor's layer inside its box as
+       reaching it: a VIRTUAL point passed, and a branch meeting the anchor
+       only through a RECT patch or by crossing it failed.
+     - minor
+     - The branch's wires, patches and via boxes are built from the LEFs
+       (``scripts/def_geometry.py``) and one must meet the anchor by an
+       area or an edge. Whole-net connection stays with sign-off's LVS.
+     - ``make metal-eco-case``: the splice fails with the anchors moved
+       50 um, and on a small DEF pair (``tests/cases/def_splice``) with the
+       branch's via 2 um off its anchor; sign-off's LVS
+   * - v3
+     - The splice compared the new pins' instance names unescaped with the
+       DEF's escaped ones, so a load moved from a cell whose name has
+       brackets (``u_regs.mask_q\[3\]$_DFF_P_``) made it refuse a right
+       branch.
+     - serious
+     - Names are compared as both files write them.
+     - ``make metal-eco-case``: on the small DEF pair, a branch to a pin of
+       ``u_regs.mask_q\[3\]$_DFF_P_`` splices
+   * - v4
+     - Without ``--taps`` and ``--tapped`` the splice dropped every branch
+       and passed, leaving the new pins open.
+     - serious
+     - Both are required, and a branch net of the scratch DEF that the list
+       does not name fails.
+     - ``make metal-eco-case`` (the routed-above case gives empty lists)
+   * - v5
+     - A net that only gains pins but has no straight wire of 0.8 um on
+       Metal2 or Metal3, or of 2 um on Metal4, would stop the routing step
+       after the edit had passed.
+     - minor
+     - The edit and routing steps share the anchor rule
+       (``eco/metal_anchor.tcl``); the edit step routes such a net again,
+       under the held-layer refusal. The routing step also fails on a net
+       left without wires and on an anchor wire that stands twice.
+     - the 2.2 edit (every tapped net has an anchor wire)
+   * - v6
+     - Each tapped net's new pins share one branch from the anchor nearest
+       to any of them; a second pin may be reached from further than the
+       net's own nearest wire to it. The 2.2 anchors lie 37.6 to 238.1 um
+       from the new pins.
+     - minor, no fix
+     - None; sign-off's timing judges the longer branches, and the top's
+       setup rose from +0.369 to +0.463 ns against the first 2.2 data.
+     - README, known limitations
